@@ -4,7 +4,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all cases model-check bench bench-engine mutants engine-check-floorplan engine-early top-early early xcheck engine-clock-report top-clock-report flat-timing scan-shift ci clean
+.PHONY: all cases model-check bench bench-engine mutants engine-check-floorplan engine-early top-early early xcheck engine-clock-report top-clock-report flat-timing scan-shift ci signoff clean
 
 all: ci
 
@@ -34,15 +34,18 @@ mutants:
 ENGINE_GP_ODB = $(ENGINE_RESULTS)/3_3_place_gp.odb
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
-engine-check-floorplan: engine-global-place
-	scripts/check_floorplan.tcl dfe_engine $(ENGINE_GP_ODB) -scan replaced
+# on the legalized placement, since the global placer's timing repair leaves buffers inside the SRAM halos
+# that legalization then moves out
+engine-check-floorplan: engine-place
+	scripts/check_floorplan.tcl dfe_engine $(ENGINE_RESULTS)/3_place.odb -scan stitched
 
 # constraints and taps before routing
 engine-early: engine-global-place
 	signoff run signoff/dfe_engine.toml --early $(ENGINE_GP_ODB) --out build/signoff/dfe_engine.early
 
+# TOP_SIGNOFF_ARGS passes -D engine_views=FOLDER where the top was built from other engine views
 top-early: top-synth
-	signoff run signoff/interlocka.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/interlocka.early
+	signoff run signoff/interlocka.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/interlocka.early $(TOP_SIGNOFF_ARGS)
 
 early: engine-early top-early
 
@@ -51,10 +54,10 @@ xcheck:
 	scripts/xcheck/run.sh
 
 engine-clock-report:
-	scripts/clock_report.tcl dfe_engine $(ENGINE_RESULTS)/4_cts.odb
+	scripts/clock_report.tcl dfe_engine $(ENGINE_RESULTS)/6_final.odb -spef $(ENGINE_RESULTS)/6_final.spef
 
 top-clock-report:
-	scripts/clock_report.tcl interlocka $(TOP_RESULTS)/4_cts.odb
+	scripts/clock_report.tcl interlocka $(TOP_RESULTS)/6_final.odb -spef $(TOP_RESULTS)/6_final.spef
 
 flat-timing:
 	rc=0; for corner in slow fast; do for mode in func shift; do scripts/flat_timing.tcl $$corner $$mode || rc=1; done; done; exit $$rc
@@ -65,6 +68,11 @@ scan-shift:
 
 ci:
 	bash scripts/ci.sh
+
+# Both levels to GDS, then sign-off and the project's own checks on the layouts. Runs outside CI, and
+# goes on after a failed step so that every check reports; the build folder should start empty for a release.
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf build/*

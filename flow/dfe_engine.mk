@@ -28,7 +28,7 @@ define engine_stage
 endef
 
 .PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-check engine-cts engine-global-route \
-	engine-route engine-hold-eco engine-final engine-abstract engine-image engine-routed-image
+	engine-route engine-hold-eco engine-final engine-abstract engine-abstract-placed engine-abstract-cts engine-image engine-routed-image
 
 engine-synth:
 	$(call engine_stage,synth,$(ENGINE_RTL_FILES) $(ENGINE_SDC) $(ENGINE_CONFIG),$(ENGINE_RESULTS)/1_synth.odb,$(ENGINE_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -76,16 +76,29 @@ engine-final: engine-hold-eco
 engine-abstract: engine-final
 	$(call engine_stage,abstract,$(ENGINE_RESULTS)/final.hash flow/dfe_engine/abstract.tcl $(ENGINE_SDC),$(ENGINE_WORK)/abstract/dfe_engine_slow.lib,$(ENGINE_VIEWS_CMD))
 
-ENGINE_VIEWS_CMD = rm -rf $(ENGINE_WORK)/abstract.new && \
+ENGINE_VIEWS_CMD = $(call engine_views_cmd,final,abstract)
+
+# $(1) source stage (final, cts, placed), $(2) folder under the engine's build folder
+define engine_views_cmd
+rm -rf $(ENGINE_WORK)/$(2).new && \
 	for corner in fast typ slow; do \
-	  $(ENGINE_ORFS) run RUN_SCRIPT=$(abspath flow/dfe_engine/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
-	    VIEW_CORNER=$$corner ENGINE_VIEWS=$(ENGINE_WORK)/abstract.new || exit 1; \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(abspath flow/dfe_engine/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$(1)_$$corner \
+	    VIEW_CORNER=$$corner ENGINE_VIEW_SOURCE=$(1) ENGINE_VIEWS=$(ENGINE_WORK)/$(2).new || exit 1; \
 	done && \
-	if [ -d $(ENGINE_WORK)/abstract ]; then \
-	  mv -T --exchange $(ENGINE_WORK)/abstract.new $(ENGINE_WORK)/abstract && rm -rf $(ENGINE_WORK)/abstract.new; \
+	if [ -d $(ENGINE_WORK)/$(2) ]; then \
+	  mv -T --exchange $(ENGINE_WORK)/$(2).new $(ENGINE_WORK)/$(2) && rm -rf $(ENGINE_WORK)/$(2).new; \
 	else \
-	  mv $(ENGINE_WORK)/abstract.new $(ENGINE_WORK)/abstract; \
+	  mv $(ENGINE_WORK)/$(2).new $(ENGINE_WORK)/$(2); \
 	fi
+endef
+
+# early views for CI and for starting the top before the engine is routed: from global placement with an
+# ideal clock, and from the built tree with placement estimates. Neither is signed off
+engine-abstract-placed: engine-global-place
+	$(call engine_stage,abstract_placed,$(ENGINE_RESULTS)/global_place.hash flow/dfe_engine/abstract.tcl $(ENGINE_SDC),$(ENGINE_WORK)/abstract_placed/dfe_engine_slow.lib,$(call engine_views_cmd,placed,abstract_placed))
+
+engine-abstract-cts: engine-cts
+	$(call engine_stage,abstract_cts,$(ENGINE_RESULTS)/cts.hash flow/dfe_engine/abstract.tcl $(ENGINE_SDC),$(ENGINE_WORK)/abstract_cts/dfe_engine_slow.lib,$(call engine_views_cmd,cts,abstract_cts))
 
 # pictures of the placed and the routed engine; the palette is cut to keep the files small
 engine-image: engine-place

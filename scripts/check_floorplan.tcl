@@ -438,17 +438,25 @@ proc output_net {inst} {
   return NULL
 }
 
-# follow a chain from a net through buffers, lockup latches, scan flops and partition chains
-proc trace_chain {net} {
-  set flops 0
-  set path {}
-  for {set step 0} {$step < 200000 && $net ne "NULL"} {incr step} {
+# the next element of a chain after a net: a breadth-first search through buffers, inverters, delay cells,
+# lockup latches and AND gates (the top holds each scan_out low outside test mode), since a flop's output may also feed functional buffers and repair may have buffered
+# the scan path. A scan input (SCD) is driven by one chain element only, so any found in this tree is the
+# successor. Returns the kind (flop, engine, pad, port or none), the instance or name, and the net after it
+proc chain_successor {net} {
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
-        return [list [$bterm getName] $flops $path]
+        return [list port [$bterm getName] NULL]
       }
     }
-    set next NULL
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -457,18 +465,30 @@ proc trace_chain {net} {
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
-        incr flops
-        set next [[$inst findITerm Q] getNet]
-        break
+        return [list flop $inst [[$inst findITerm Q] getNet]]
       } elseif {$master eq "dfe_engine" && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} {
-        lappend path [$inst getName]
-        set next [[$inst findITerm "scan_out\[$bit\]"] getNet]
-        break
+        return [list engine $inst [[$inst findITerm "scan_out\[$bit\]"] getNet]]
       } elseif {[string match sg13g2_IOPadOut* $master]} {
-        return [list [string map {u_pad_ ""} [$inst getName]] $flops $path]
-      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dllrq|dlhq)} $master]} {
-        set next [output_net $inst]
+        return [list pad [string map {u_pad_ ""} [$inst getName]] NULL]
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dllrq|dlhq|and2)} $master]} {
+        lappend queue [output_net $inst]
       }
+    }
+  }
+  return [list none "" NULL]
+}
+
+# follow a chain from a net through scan flops and partition chains
+proc trace_chain {net} {
+  set flops 0
+  set path {}
+  for {set step 0} {$step < 200000 && $net ne "NULL"} {incr step} {
+    lassign [chain_successor $net] kind found next
+    switch $kind {
+      flop { incr flops }
+      engine { lappend path [$found getName] }
+      pad - port { return [list $found $flops $path] }
+      none { return [list "" $flops $path] }
     }
     set net $next
   }

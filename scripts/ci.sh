@@ -29,16 +29,19 @@ for tool in python3 yosys openroad verilator signoff make; do
 done
 
 step model-check make model-check
-step bench-top signoff run signoff/interlocka.toml --only lock,design,bench,mutants
-step bench-engine signoff run signoff/dfe_engine.toml --only lock,design,bench,mutants
+step bench-top signoff run signoff/interlocka.toml --only lock,design,bench,mutants,coverage
+step bench-engine signoff run signoff/dfe_engine.toml --only lock,design,bench,mutants,coverage
 step xcheck make xcheck
-step engine-global-place make engine-place ENGINE_GLOBAL_ONLY=1
+step engine-place make engine-place
 step engine-placed-checks make engine-check
 step engine-floorplan-check make engine-check-floorplan
 step engine-early make engine-early
-step engine-abstract make engine-abstract
-step top-synth make top-synth
-step top-early make top-early
+# the top is synthesized against views of the globally placed engine, so that CI need not route the engine;
+# the signed-off top reads the views of the routed engine (make signoff)
+early_views=build/dfe_engine/abstract_placed
+step engine-abstract make engine-abstract-placed
+step top-synth make top-synth TOP_ENGINE_SOURCE=$PWD/$early_views
+step top-early make top-early TOP_ENGINE_SOURCE=$PWD/$early_views TOP_SIGNOFF_ARGS="-D engine_views=$early_views"
 
 echo "${#passed[@]} passed, ${#failed[@]} failed"
 if [ ${#failed[@]} -gt 0 ]; then

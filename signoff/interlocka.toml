@@ -2,6 +2,10 @@ include = "signoff/interlocka.limits.toml"
 design = "design.json"
 patience = 4
 
+# the engine views that the top was built with; CI builds the top from views of the placed engine
+[vars]
+engine_views = "build/dfe_engine/abstract"
+
 [files]
 synth = "build/interlocka/results/ihp-sg13g2/interlocka/base/1_2_yosys.v"
 odb = "build/interlocka/results/ihp-sg13g2/interlocka/base/6_final.odb"
@@ -32,9 +36,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "dfe_engine"
-lef = "build/dfe_engine/abstract/dfe_engine.lef"
+lef = "$engine_views/dfe_engine.lef"
 gds = "build/dfe_engine/results/ihp-sg13g2/dfe_engine/base/6_final.gds"
-lib = { slow = "build/dfe_engine/abstract/dfe_engine_slow.lib", typical = "build/dfe_engine/abstract/dfe_engine_typ.lib", fast = "build/dfe_engine/abstract/dfe_engine_fast.lib" }
+lib = { slow = "$engine_views/dfe_engine_slow.lib", typical = "$engine_views/dfe_engine_typ.lib", fast = "$engine_views/dfe_engine_fast.lib" }
 
 # test and status ports, with the tester's budgets of the SDC
 [[timing.port]]
@@ -67,6 +71,12 @@ load_ff = 10000.0
 [[timing.macro_pin]]
 name = ["u_pad_out_clk/pad", "u_pad_out_data_0/pad", "u_pad_out_data_1/pad", "u_pad_out_data_2/pad", "u_pad_out_data_3/pad", "u_pad_out_data_4/pad", "u_pad_out_data_5/pad", "u_pad_out_data_6/pad", "u_pad_out_data_7/pad", "u_pad_out_valid/pad", "u_pad_out_sop/pad", "u_pad_status_0/pad", "u_pad_status_1/pad", "u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad", "u_pad_scan_out_2/pad", "u_pad_scan_out_3/pad"]
 reason = "output pads drive the 10 pF board load, which their delay tables cover to 15 pF while the pin limit is 2.1 pF"
+
+# the two status registers are clocked from the clock tap, ahead of the tree, because the output pads into
+# the 10 pF board load leave no room for the tree's insertion within the status ports' 1 ns budget
+[[timing.offset]]
+name = ["u_pkt_ctrl.busy$_DFF_PN0_", "u_pkt_ctrl.error$_DFFE_PN0P_"]
+reason = "status registers clocked from the clock tap so that the status ports meet their output budget"
 
 # modes
 [[mode]]

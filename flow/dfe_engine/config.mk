@@ -26,7 +26,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-export CORE_UTILIZATION = 53
+# CORE_UTILIZATION sizes the core from the synthesized area, before the floorplan removes about 7,900
+# synthesis buffers; 55.2 gives the planned 53% of the core after their removal (engine-place-2 read 50.88% at 53)
+export CORE_UTILIZATION = 55.2
 export CORE_ASPECT_RATIO = 1.095
 export CORE_MARGIN = 10.08
 export REMOVE_ABC_BUFFERS = 1

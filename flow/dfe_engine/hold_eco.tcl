@@ -46,6 +46,16 @@ puts "hold_eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# the rerouted nets can break the antenna rule again (engine-route-1 left coef_hold[26] at 243.6 against
+# 200), so diodes are added and the router run again until the check is clean or three rounds have passed
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+  incr rounds
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+puts "hold_eco: $rounds antenna rounds"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
