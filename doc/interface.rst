@@ -78,7 +78,7 @@ Chip ports
    * - ``scan_out[3:0]``
      - out
      - south
-     - scan chain outputs
+     - scan chain outputs, held low while ``test_mode`` is low
 
 Every signal port passes through an IHP pad cell.
 In functional use ``scan_en`` and ``test_mode`` are held low.
@@ -315,6 +315,7 @@ Test mode
 With ``test_mode`` high every flop is clocked from the ``clk`` pad (the ``smp_clk`` branch through its test clock mux), every reset synchronizer is bypassed so that ``rst_n`` acts directly, and every SRAM's memory enable is held low.
 ``scan_en`` high selects the scan path of every scan flop. The modes are ``func`` (both low) and ``shift`` (``test_mode`` high). The capture cycle, with ``test_mode`` high and ``scan_en`` low, is part of ``shift``, since that mode leaves ``scan_en`` free.
 There are four chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 and 1 pass through ``u_eng_fwd`` and chains 2 and 3 through ``u_eng_rev``.
+Each ``scan_out`` pin is the end of its chain ANDed with ``test_mode``, so in functional use the four pins stay low and their pads do not switch with the chains' last flops.
 
 Partition ``dfe_engine``
 ------------------------

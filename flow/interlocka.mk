@@ -17,9 +17,9 @@ TOP_SYNTH_INPUTS = $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v $(TOP_ROOT)/rtl/com
   $(addprefix $(TOP_ENGINE_VIEWS)/dfe_engine,.lef _slow.lib _typ.lib _fast.lib) $(TOP_ROOT)/flow/interlocka/engine_views.py
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha256 $(TOP_BUILD)/core_size.mk $(TOP_CONFIG) \
   $(addprefix $(TOP_ROOT)/flow/interlocka/,pre_floorplan.tcl tracks.tcl fastroute.tcl pad.tcl scan_replace.tcl \
-  macro_place.tcl tapcell.tcl pdn.tcl)
+  macro_place.tcl tapcell.tcl pdn.tcl clock_rc.tcl)
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 $(TOP_CONFIG) \
-  $(addprefix $(TOP_ROOT)/flow/interlocka/,scan_stitch.tcl check_supply.tcl)
+  $(addprefix $(TOP_ROOT)/flow/interlocka/,sample_place.tcl sample_release.tcl post_global_place.tcl scan_stitch.tcl check_supply.tcl)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 $(TOP_CONFIG) \
   $(addprefix $(TOP_ROOT)/flow/interlocka/,clock_trunk.tcl post_cts.tcl)
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,engine_antenna.tcl post_grt.tcl)
@@ -40,7 +40,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-gds top-engine-views top-synth top-floorplan top-place top-check-floorplan top-cts top-grt top-route top-final
+.PHONY: top-gds top-engine-views top-synth top-floorplan top-place top-check-floorplan top-cts top-grt top-route top-final top-routed-image
 
 # the flow reads a copy of the engine views, see engine_views.py
 top-engine-views:
@@ -89,3 +89,9 @@ top-gds: top-final
 	    $$(sed -n 's/^export DIE_AREA = 0 0 \([0-9.]*\) .*/\1/p' $(TOP_BUILD)/core_size.mk) $(TOP_GDS) && \
 	  echo $$hash > $(TOP_STAMPS)/gds.sha256; \
 	fi
+
+# picture of the routed top; the palette is cut to keep the file small
+top-routed-image: top-final
+	QT_QPA_PLATFORM=offscreen TOP_IMAGE_DB=$(TOP_RESULTS)/6_final.odb TOP_IMAGE_WIRES=1 \
+	  TOP_IMAGE=$(TOP_BUILD)/top_routed_full.png openroad -no_init -exit $(TOP_ROOT)/flow/interlocka/image.tcl
+	convert $(TOP_BUILD)/top_routed_full.png -colors 32 $(TOP_BUILD)/top_routed.png

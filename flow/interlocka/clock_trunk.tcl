@@ -36,8 +36,10 @@ set pad_net [[$pad findITerm p2c] getNet]
 lassign [[$pad findITerm p2c] getAvgXY] found pad_x pad_y
 set waypoints [list $pad_x $north_y $gap_x $north_y $gap_x $channel_y]
 
-# buffers at equal steps of at most 300 um along the path, the last one at the tap
-set step_limit [um 300]
+# buffers at equal steps of at most 600 um along the path, the last one at the tap. On Metal4 and Metal5 at
+# double width a 600 um step adds under 20 ps of wire delay to a sg13g2_buf_16, so fewer, larger stages give
+# the shortest trunk (top-route-1 had nine sg13g2_buf_8 at 240 um, 1.63 ns from pad to tap)
+set step_limit [um 600]
 set path_length 0
 foreach {x0 y0} [lrange $waypoints 0 end-2] {x1 y1} [lrange $waypoints 2 end] {
   set path_length [expr {$path_length + abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -65,7 +67,7 @@ foreach iterm [$pad_net getITerms] {
   }
 }
 
-set master [[ord::get_db] findMaster sg13g2_buf_8]
+set master [[ord::get_db] findMaster sg13g2_buf_16]
 set input_net $pad_net
 set trunk_nets [list $pad_net]
 for {set stage 0} {$stage <= $stages} {incr stage} {
@@ -103,7 +105,8 @@ foreach net $trunk_nets {
 }
 
 # The smp_clk test mux goes beside its pad, so that the sample clock's insertion from the pin stays under
-# 1 ns. The packet buffers fill the rows in front of the pad, so the mux takes the first free row below them.
+# 1 ns: level with the pad in the row strip west of the packet buffers, or, where an SRAM stands flush with
+# the core edge in front of the pad, in the first free row below it.
 set mux ""
 foreach inst [instances_of sg13g2_mux2*] {
   if {[string match *smp_clk_mux* [$inst getName]]} {
@@ -121,9 +124,15 @@ foreach inst [instances_of RM_IHPSG13_*] {
     set free_y [expr {min($free_y, [$box yMin] - [um $::env(SRAM_HALO)] - [um 10])}]
   }
 }
-$mux setLocation [expr {[$core xMin] + [um 2]}] $free_y
-$mux setPlacementStatus PLACED
-puts [format "smp_clk mux at (%.1f, %.1f)" [expr {([$core xMin] + [um 2]) / double($dbu)}] [expr {$free_y / double($dbu)}]]
+# on the site and row grid, and FIRM, so that legalization moves its neighbours instead of the mux (placed,
+# the mux was pushed 326 um away into the southwest region, and the pad net got a max-length buffer)
+set row_height [um 3.78]
+set site_width [um 0.48]
+set free_y [expr {[$core yMin] + (($free_y - [$core yMin]) / $row_height) * $row_height}]
+set mux_x [expr {[$core xMin] + ([um 2] / $site_width) * $site_width}]
+$mux setLocation $mux_x $free_y
+$mux setPlacementStatus FIRM
+puts [format "smp_clk mux at (%.1f, %.1f)" [expr {$mux_x / double($dbu)}] [expr {$free_y / double($dbu)}]]
 
 global_connect
 estimate_parasitics -placement

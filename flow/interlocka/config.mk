@@ -46,6 +46,7 @@ export DONT_BUFFER_PORTS = 1
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/clock_rc.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # scan flops are swapped in before the power grid and stitched after global placement
@@ -64,14 +65,15 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sample_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_supply.tcl
 
 # clock tree and repair
 # CTS_ARGS replaces the flow's own tree settings, so the cluster size and buffer distance are repeated here.
 # The fanout limit of 8 binds clock buffers too.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 400 \
   -repair_clock_nets -apply_ndr none -clk_nets {clk_tap smp_clk_tree}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
@@ -80,10 +82,10 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
-# Timing repair at global route stalled on hold (clock leaves of the sample domain detoured around the west
-# SRAM column), so global_route.tcl only routes. The last repair_design runs in engine_antenna.tcl.
+# engine_antenna.tcl repairs slew and capacitance on placement estimates before global routing, and the
+# flow repairs again on global-route parasitics
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/engine_antenna.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 # decap cells break M1.b next to routed Metal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

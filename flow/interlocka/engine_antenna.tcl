@@ -35,9 +35,8 @@ foreach name {u_eng_fwd u_eng_rev} {
 }
 puts "engine pin diodes: $::engine_diodes"
 
-# slew and capacitance
-# Repair after global routing stopped with EST-0104 and then crashed in incremental routing, so the
-# flow's last repair_design runs here, on placement parasitics, with the diodes in place.
+# slew and capacitance on placement estimates, with the diodes in place; the flow repairs again on
+# global-route parasitics
 estimate_parasitics -placement
 repair_design_helper
 

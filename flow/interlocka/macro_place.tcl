@@ -31,8 +31,13 @@ proc height_of {inst} {
   return [expr {[[$inst getMaster] getHeight] / double($::dbu)}]
 }
 
+# The packet buffers stand 60 um in from the west edge of the core. Over an SRAM only Metal5 is free, and
+# it runs east-west, so without this strip every net between the packet buffer channels had to climb the
+# west gap or detour through the pad ring (top-route-1: zero-capacity overflow there and 0.7 pF nets)
+set west_strip 60.0
+
 # centre column: u_eng_rev mirrored below the central channel, u_eng_fwd above, both with control pins facing it
-set engine_x 880.0
+set engine_x [expr {880.0 + $west_strip}]
 set channel 150.0
 set engine_rev [$block findInst u_eng_rev]
 set engine_fwd [$block findInst u_eng_fwd]
@@ -45,7 +50,7 @@ if {[llength $packet_buffers] != 4} {
   error "expected 4 packet buffer SRAMs, found [llength $packet_buffers]"
 }
 foreach inst $packet_buffers offset {-840.0 -384.0 50.0 506.0} orient {MX R0 MX R0} {
-  place_at $inst 0.0 [expr {$middle + $offset}] $orient
+  place_at $inst $west_strip [expr {$middle + $offset}] $orient
 }
 
 # east column: soft-output SRAMs flush with the east edge, pins facing the free band between them

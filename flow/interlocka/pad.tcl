@@ -84,4 +84,36 @@ connect_by_abutment
 # bond pads and port terminals
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 place_io_terminals -allow_non_top_layer u_pad_*/pad
+
+# place_io_terminals puts each signal port on the pad pin's highest shape, TopMetal2, above the signal layers'
+# top (Metal5, Interlocka-DFE specification, section Power). The pad pin has the same
+# rectangle on every layer from Metal2 up, so the port is moved down to its Metal5 shape
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$boxes eq {}} {
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $metal5 {*}$box
+    }
+    $bpin setPlacementStatus $status
+    incr moved
+  }
+}
+puts "pad.tcl: $moved port terminals moved from TopMetal2 to Metal5"
 remove_io_rows

@@ -1,15 +1,17 @@
 # macro clock pins
 # Each SRAM and engine clock pin gets its own buffer beside it, fed from the net that feeds the nearest leaf
-# buffer, so that it is clocked level with the flops. An engine whose view reports an internal clock tree
-# is fed that many tree stages higher (0.12 ns a stage at the slow corner), so that its flops line up too.
+# buffer, so that it is clocked level with the flops. An engine is fed from higher up the tree, at the first
+# net whose arrival lies its view's internal insertion (max_clock_tree_path on clk) ahead of the leaf's, so
+# that its flops line up with the top's. Arrivals are the slow corner's on placement estimates.
 set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_*_clk_tap_regs [$inst getName]]} {
     lappend leaf_buffers $inst
   }
 }
-set stage_delay 0.12
 set view [open $::env(ENGINE_VIEWS)/dfe_engine_slow.lib]
 set text [read $view]
 close $view
@@ -18,6 +20,23 @@ if {[regexp {pin\("clk"\).*?max_clock_tree_path;.*?values\("([-0-9.]+)"\)} $text
   set engine_insertion $value
 }
 puts "engine clock insertion from its view: $engine_insertion ns"
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc arrival_of {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# delay of the macro's own buffer, counted in the target
+set macro_buffer_delay 0.12
 foreach pin $::macro_clock_pins {
   lassign $pin name mterm
   set macro [$block findInst $name]
@@ -34,16 +53,25 @@ foreach pin $::macro_clock_pins {
     }
   }
   set source [[$nearest findITerm A] getNet]
+  set leaf_arrival [arrival_of [$nearest findITerm X]]
   set insertion [expr {[[$macro getMaster] getName] eq "dfe_engine" ? $engine_insertion : 0.0}]
-  set levels [expr {round($insertion / $stage_delay)}]
-  for {set level 0} {$level < $levels} {incr level} {
-    foreach driver [$source getITerms] {
-      if {[$driver isOutputSignal]} {
-        set upper [[[$driver getInst] findITerm A] getNet]
-      }
+  set target [expr {$leaf_arrival - $insertion - $macro_buffer_delay}]
+  set levels 0
+  while {$insertion > 0} {
+    set driver [driver_of $source]
+    if {$driver eq "NULL" || [arrival_of $driver] <= $target} {
+      break
     }
-    set source $upper
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set source [$input getNet]
+    incr levels
   }
+  set driver [driver_of $source]
+  puts [format "%s/%s: fed from %s, %d levels above the leaf, arrival %.3f ns against %.3f" $name $mterm \
+    [$source getName] $levels [arrival_of $driver] $target]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_macro_[string map {. _} $name]]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

@@ -33,6 +33,7 @@ module interlocka (
   wire        out_sop_core;
   wire [1:0]  status_core;
   wire [3:0]  scan_out_core;
+  wire [3:0]  scan_out_chain;
 
   wire        smp_clk_tree;
   wire        core_rst_n;
@@ -285,22 +286,22 @@ module interlocka (
 
   sg13g2_IOPadOut16mA u_pad_scan_out_0 (
     .pad (scan_out[0]),
-    .c2p (scan_out_core[0])
+    .c2p (scan_out_chain[0])
   );
 
   sg13g2_IOPadOut16mA u_pad_scan_out_1 (
     .pad (scan_out[1]),
-    .c2p (scan_out_core[1])
+    .c2p (scan_out_chain[1])
   );
 
   sg13g2_IOPadOut16mA u_pad_scan_out_2 (
     .pad (scan_out[2]),
-    .c2p (scan_out_core[2])
+    .c2p (scan_out_chain[2])
   );
 
   sg13g2_IOPadOut16mA u_pad_scan_out_3 (
     .pad (scan_out[3]),
-    .c2p (scan_out_core[3])
+    .c2p (scan_out_chain[3])
   );
 
   // supply pads
@@ -575,6 +576,10 @@ module interlocka (
     .out_sop    (out_sop_core),
     .done       (output_done)
   );
+
+  // the scan outputs carry the chains in test mode only; in functional mode they are held low, so that
+  // their four output pads do not switch with the last flop of each chain
+  assign scan_out_chain = scan_out_core & {4{test_mode_core}};
 
   // the flow defines the divided clock on this buffer's output, so it is a
   // named kit cell between the divider register and the pad

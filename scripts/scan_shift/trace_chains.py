@@ -9,6 +9,8 @@ PASS_PINS = [
     (re.compile(r"sg13g2_(buf|dlygate|dlyb)\w*"), "A", "X", False, False),
     (re.compile(r"sg13g2_inv\w*"), "A", "Y", False, True),
     (re.compile(r"sg13g2_dllrq\w*"), "D", "Q", False, False),
+    (re.compile(r"sg13g2_and2\w*"), "A", "X", False, False),
+    (re.compile(r"sg13g2_and2\w*"), "B", "X", False, False),
     (re.compile(r"sg13g2_IOPadIn"), "pad", "p2c", False, False),
     (re.compile(r"sg13g2_IOPadOut\w*"), "c2p", "pad", False, False),
 ]
