@@ -44,8 +44,8 @@ set signoff_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner
 set stages {3_place 4_1_cts 5_2_route 6_final}
 set estimated 0
 foreach level {dfe_engine interlocka} {
-  set signoff_netlist $root/build/signoff/$level/OUT/layout/final.v
-  set signoff_spef $root/build/signoff/$level/OUT/parasitics/$signoff_corner.spef
+  set signoff_netlist $root/build/signoff/$level/layout/final.v
+  set signoff_spef $root/build/signoff/$level/parasitics/$signoff_corner.spef
   if {[file readable $signoff_netlist]} {
     if {![file readable $signoff_spef]} {
       fail "$signoff_netlist has no SPEF at $signoff_spef"

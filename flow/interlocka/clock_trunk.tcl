@@ -104,35 +104,5 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# The smp_clk test mux goes beside its pad, so that the sample clock's insertion from the pin stays under
-# 1 ns: level with the pad in the row strip west of the packet buffers, or, where an SRAM stands flush with
-# the core edge in front of the pad, in the first free row below it.
-set mux ""
-foreach inst [instances_of sg13g2_mux2*] {
-  if {[string match *smp_clk_mux* [$inst getName]]} {
-    set mux $inst
-  }
-}
-if {$mux eq ""} {
-  error "clock_trunk: no smp_clk test mux"
-}
-lassign [[[$block findInst u_pad_smp_clk] findITerm p2c] getAvgXY] found smp_x smp_y
-set free_y $smp_y
-foreach inst [instances_of RM_IHPSG13_*] {
-  set box [$inst getBBox]
-  if {[$box xMin] <= [$core xMin] + [um 1] && $smp_y > [$box yMin] - [um $::env(SRAM_HALO)] && $smp_y < [$box yMax] + [um $::env(SRAM_HALO)]} {
-    set free_y [expr {min($free_y, [$box yMin] - [um $::env(SRAM_HALO)] - [um 10])}]
-  }
-}
-# on the site and row grid, and FIRM, so that legalization moves its neighbours instead of the mux (placed,
-# the mux was pushed 326 um away into the southwest region, and the pad net got a max-length buffer)
-set row_height [um 3.78]
-set site_width [um 0.48]
-set free_y [expr {[$core yMin] + (($free_y - [$core yMin]) / $row_height) * $row_height}]
-set mux_x [expr {[$core xMin] + ([um 2] / $site_width) * $site_width}]
-$mux setLocation $mux_x $free_y
-$mux setPlacementStatus FIRM
-puts [format "smp_clk mux at (%.1f, %.1f)" [expr {$mux_x / double($dbu)}] [expr {$free_y / double($dbu)}]]
-
 global_connect
 estimate_parasitics -placement

@@ -56,16 +56,31 @@ foreach inst $registers {
   incr index
 }
 
-# the mux in the row strip at the west edge of the core, level with the smp_clk pad (the packet buffers
-# stand 60 um in from that edge, so the strip is free beside them)
+# the mux at the west edge of the core, level with the smp_clk pad or, where the packet buffers' halo
+# blockages cover the edge there, in the first free row below them. It stays FIRM from here on, so that
+# legalization moves its neighbours instead (placed, it was pushed 326 um away)
 set pad [$block findInst u_pad_smp_clk]
 if {$pad eq "NULL"} {
   error "sample_place: no u_pad_smp_clk"
 }
 set pad_box [$pad getBBox]
-set pad_y [expr {(([$pad_box yMin] + [$pad_box yMax]) / 2 - [$core yMin]) / double($dbu)}]
-set x [expr {round(10.0 / $site) * $site}]
-set y [expr {round(max($y0, $pad_y) / $row) * $row}]
-$mux setLocation [expr {[$core xMin] + round($x * $dbu)}] [expr {[$core yMin] + round($y * $dbu)}]
+set mux_width [[$mux getMaster] getWidth]
+set mux_height [[$mux getMaster] getHeight]
+set x [expr {[$core xMin] + round(2.0 / $site) * round($site * $dbu)}]
+set y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+set moved 1
+while {$moved} {
+  set moved 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {$x < [$box xMax] && $x + $mux_width > [$box xMin] && $y < [$box yMax] && $y + $mux_height > [$box yMin]} {
+      set y [expr {[$box yMin] - $mux_height - round(10.0 * $dbu)}]
+      set moved 1
+    }
+  }
+}
+set row_height [expr {round($row * $dbu)}]
+set y [expr {[$core yMin] + max(0, ($y - [$core yMin]) / $row_height) * $row_height}]
+$mux setLocation $x $y
 $mux setPlacementStatus FIRM
 puts "sample_place: [llength $registers] registers on smp_clk_tree and [$mux getName] held in the southwest region"

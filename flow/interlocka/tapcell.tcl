@@ -8,6 +8,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+  set x0 [expr {[$box xMin] - $halo}]
+  # the strip between the packet buffers' halos and the west edge is left to routing, since its short rail
+  # pieces reach no strap (the smp_clk mux there failed the supply check)
+  set core [$block getCoreArea]
+  if {$x0 - [$core xMin] < 2 * $halo} {
+    set x0 [$core xMin]
+  }
+  odb::dbBlockage_create $block $x0 [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }

@@ -28,7 +28,7 @@ if [ ${#netlists[@]} -eq 0 ]; then
   parts=dfe_engine
   [ "$level" = interlocka ] && parts="dfe_engine interlocka"
   for part in $parts; do
-    final=$root/build/signoff/$part/OUT/layout/final.v
+    final=$root/build/signoff/$part/layout/final.v
     if [ -f "$final" ]; then
       netlists+=("$final")
       continue

@@ -1,5 +1,7 @@
 // Four-state stand-ins for the kit cells that the RTL instantiates. The SRAMs are pessimistic: an
 // access with an unknown enable or address returns X, and an unknown write spoils the words it may hit.
+// With XCHECK_GATE (the gate-level run) the standard cells come from the kit's own models instead,
+// and the pad ring's cells without function get empty stand-ins.
 
 // signal pads
 module sg13g2_IOPadIn (
@@ -33,6 +35,7 @@ endmodule
 module sg13g2_IOPadIOVss;
 endmodule
 
+`ifndef XCHECK_GATE
 // standard cells
 module sg13g2_mux2_2 (
   input  wire A0,
@@ -53,6 +56,36 @@ module sg13g2_buf_8 (
   assign X = A;
 
 endmodule
+
+`else
+// pad ring cells without function
+module sg13g2_Corner;
+endmodule
+
+module sg13g2_Filler200;
+endmodule
+
+module sg13g2_Filler400;
+endmodule
+
+module sg13g2_Filler1000;
+endmodule
+
+module sg13g2_Filler2000;
+endmodule
+
+module sg13g2_Filler4000;
+endmodule
+
+module sg13g2_Filler10000;
+endmodule
+
+module bondpad_70x70 (
+  inout wire pad
+);
+endmodule
+
+`endif
 
 // memories
 module xcheck_sram_port #(
