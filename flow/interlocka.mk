@@ -1,5 +1,5 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TOP_BUILD := $(TOP_ROOT)/build/interlocka
+TOP_BUILD ?= $(TOP_ROOT)/build/interlocka
 TOP_CONFIG := $(TOP_ROOT)/flow/interlocka/config.mk
 TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/interlocka/base
 TOP_STAMPS := $(TOP_BUILD)/stamps
@@ -24,7 +24,8 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 $(TOP_CONFIG) \
   $(addprefix $(TOP_ROOT)/flow/interlocka/,clock_trunk.tcl post_cts.tcl)
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,engine_antenna.tcl post_grt.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256 $(TOP_CONFIG)
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha256 $(TOP_CONFIG)
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,extract.tcl route_eco.tcl)
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.sha256 $(TOP_CONFIG)
 
 # $(1) stage, $(2) inputs, $(3) result, $(4) orfs clean target, $(5) orfs build target
 define top_stage
@@ -40,7 +41,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-gds top-engine-views top-synth top-floorplan top-place top-check-floorplan top-cts top-grt top-route top-final top-routed-image
+.PHONY: top-gds top-engine-views top-synth top-floorplan top-place top-check-floorplan top-cts top-grt top-route top-eco top-final top-routed-image
 
 # the flow reads a copy of the engine views, see engine_views.py
 top-engine-views:
@@ -69,8 +70,12 @@ top-grt: top-cts
 top-route: top-grt
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,clean_finish,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-top-final: top-route
-	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.odb,clean_finish,do-finish)
+# repair on extracted parasitics writes 6_1_fill, which stands in for the flow's own copy of 5_route
+top-eco: top-route
+	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_RESULTS)/6_1_fill.odb,run RUN_SCRIPT=$(TOP_ROOT)/flow/interlocka/extract.tcl RUN_LOG_NAME_STEM=5_4_extract,run RUN_SCRIPT=$(TOP_ROOT)/flow/interlocka/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco)
+
+top-final: top-eco
+	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.odb,do-6_final.sdc,do-6_report)
 
 # Without the engine's routed GDS its cell stays empty in the merge, and drc and lvs see no engine.
 TOP_GDS = $(TOP_RESULTS)/6_final_filled.gds

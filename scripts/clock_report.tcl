@@ -133,6 +133,18 @@ if {$level eq "interlocka"} {
     }
   }
 }
+# registers clocked straight from the trunk's tap for their output budget (the status registers) are
+# reported as a group of their own and left out of the core skew
+proc tap_clocked {instance} {
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getName] eq "CLK" && $net ne "NULL" && [$net getName] eq "clk_tap"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set group_clock {}
 set group_low {}
 set group_high {}
@@ -166,6 +178,8 @@ foreach pin $sinks {
     set high [expr {$arrival + $internal_max}]
   } elseif {[$master isBlock]} {
     set group srams
+  } elseif {[tap_clocked $db_instance]} {
+    set group tap
   } elseif {$clocks eq "clk"} {
     set group flops
   } else {
@@ -254,7 +268,7 @@ foreach group [concat [dict keys $group_clock] logic] {
     puts [format "FAIL insertion %s: %.3f ns over %.1f ns" $group $high $limit_insertion]
     incr failures
   }
-  if {$clock eq "clk"} {
+  if {$clock eq "clk" && $group ne "tap"} {
     lappend core_low $low
     lappend core_high $high
   }

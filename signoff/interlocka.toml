@@ -2,14 +2,15 @@ include = "signoff/interlocka.limits.toml"
 design = "design.json"
 patience = 4
 
-# the engine views that the top was built with; CI builds the top from views of the placed engine
+# the engine views and the build folder of the top; CI builds the top from views of the placed engine
 [vars]
 engine_views = "build/dfe_engine/abstract"
+top_build = "build/interlocka"
 
 [files]
-synth = "build/interlocka/results/ihp-sg13g2/interlocka/base/1_2_yosys.v"
-odb = "build/interlocka/results/ihp-sg13g2/interlocka/base/6_final.odb"
-gds = "build/interlocka/results/ihp-sg13g2/interlocka/base/6_final_filled.gds"
+synth = "$top_build/results/ihp-sg13g2/interlocka/base/1_2_yosys.v"
+odb = "$top_build/results/ihp-sg13g2/interlocka/base/6_final.odb"
+gds = "$top_build/results/ihp-sg13g2/interlocka/base/6_final_filled.gds"
 
 # pad cells by corner
 [[corner]]
@@ -93,8 +94,39 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock branch, before each engine and after the sample domain; reset tied inactive"
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_fifo.write_gray", "u_cdc_fifo.write_pointer[4]"]
+reason = "Gray-coded write pointer of the sample FIFO into the core domain; synthesis merged the pointer's top bit with the equal Gray bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_fifo.storage"]
+to = ["u_cdc_fifo.read_data"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_rst.u_core_reset_sync.stage1", "u_clk_rst.u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "rst_n asserts at once and is released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_rst.u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the sample domain's reset is released from the synchronized core reset, through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so rst_n reaches every register directly; the tester holds it steady through shift and capture"
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_eng_fwd/scan_in*", "u_eng_rev/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"

@@ -35,16 +35,20 @@ proc arrival_of {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
-# delay of the macro's own buffer, counted in the target
-set macro_buffer_delay 0.12
-foreach pin $::macro_clock_pins {
-  lassign $pin name mterm
-  set macro [$block findInst $name]
-  set iterm [$macro findITerm $mterm]
-  lassign [$iterm getAvgXY] found x y
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc nearest_leaf {leaves x y} {
   set nearest ""
   set best inf
-  foreach leaf $leaf_buffers {
+  foreach leaf $leaves {
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best} {
@@ -52,14 +56,44 @@ foreach pin $::macro_clock_pins {
       set nearest $leaf
     }
   }
+  return $nearest
+}
+
+# the kit's fanout limit of 8 binds clock buffers too
+set max_fanout 8
+
+# delay of an engine's own buffer, counted in the target
+set macro_buffer_delay 0.12
+foreach pin $::macro_clock_pins {
+  lassign $pin name mterm
+  set macro [$block findInst $name]
+  set iterm [$macro findITerm $mterm]
+  lassign [$iterm getAvgXY] found x y
+
+  # an SRAM joins the nearest leaf net with room for one more load
+  if {[[$macro getMaster] getName] ne "dfe_engine"} {
+    set free {}
+    foreach leaf $leaf_buffers {
+      if {[load_count [[$leaf findITerm X] getNet]] < $max_fanout} {
+        lappend free $leaf
+      }
+    }
+    set leaf [nearest_leaf $free $x $y]
+    set net [[$leaf findITerm X] getNet]
+    $iterm connect $net
+    puts [format "%s/%s: on leaf net %s, arrival %.3f ns" $name $mterm [$net getName] [arrival_of [$leaf findITerm X]]]
+    continue
+  }
+
+  # an engine is fed from the first net up the tree that its internal insertion ahead of the leaf and with
+  # room for one more load
+  set nearest [nearest_leaf $leaf_buffers $x $y]
   set source [[$nearest findITerm A] getNet]
-  set leaf_arrival [arrival_of [$nearest findITerm X]]
-  set insertion [expr {[[$macro getMaster] getName] eq "dfe_engine" ? $engine_insertion : 0.0}]
-  set target [expr {$leaf_arrival - $insertion - $macro_buffer_delay}]
+  set target [expr {[arrival_of [$nearest findITerm X]] - $engine_insertion - $macro_buffer_delay}]
   set levels 0
-  while {$insertion > 0} {
+  while {1} {
     set driver [driver_of $source]
-    if {$driver eq "NULL" || [arrival_of $driver] <= $target} {
+    if {$driver eq "NULL" || ([arrival_of $driver] <= $target && [load_count $source] < $max_fanout)} {
       break
     }
     set input [[$driver getInst] findITerm A]
@@ -110,6 +144,51 @@ foreach port [$block getBTerms] {
         set net [[$inst findITerm $input] getNet]
       }
     }
+  }
+}
+
+# The tree builder drove all 32 leaf buffers of the compact smp_clk tree from its root. Every clock net over
+# the fanout limit is split into groups of at most 8 neighbouring loads, each behind a buffer of its own
+set split 0
+set splitting 1
+while {$splitting} {
+  set splitting 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [load_count $net] <= $max_fanout} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] found load_x load_y
+        lappend loads [list $load $load_x $load_y]
+      }
+    }
+    set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
+    for {set first 0} {$first < [llength $loads]} {incr first $max_fanout} {
+      set group [lrange $loads $first [expr {$first + $max_fanout - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+      }
+      incr split
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_split_$split]
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      set group_net [odb::dbNet_create $block clknet_split_$split]
+      $group_net setSigType CLOCK
+      foreach item $group {
+        set load [lindex $item 0]
+        $load disconnect
+        $load connect $group_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+    }
+    puts "[$net getName]: [llength $loads] loads split behind [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}] buffers"
+    set splitting 1
   }
 }
 
