@@ -1,0 +1,15 @@
+name,figure,value
+dfe_engine,bench_cycles_per_symbol,270
+dfe_engine,bench_latency_us,2744.8
+dfe_engine,cell_area_um2,485406
+dfe_engine,core_area_um2,1.179e+06
+dfe_engine,die_area_um2,1.22859e+06
+dfe_engine,excepted_endpoints,0
+dfe_engine,exceptions,3
+dfe_engine,hold_slack_ns,0.065238
+dfe_engine,period_ns,10
+dfe_engine,power_mw,28.6747
+dfe_engine,setup_slack_ns,0.84494
+dfe_engine,synth_cells,39598
+dfe_engine,timed_endpoints,12584
+dfe_engine,wire_length_um,1.2729e+06
