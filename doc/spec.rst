@@ -459,7 +459,7 @@ The ``smp_clk`` test clock mux, the reset synchronizer bypass and the SRAM disab
 ``scan_en`` selects only the scan path of each scan flop.
 
 Scan uses four chains. Chains 0 and 1 run through ``u_eng_fwd`` and chains 2 and 3 through ``u_eng_rev``, two in each engine.
-The top's flops are split by location into four segments that feed those chains.
+The top's flops are split by location into four segments, each inserted after its engine's ``scan_out`` pin, so that the engines' inputs stay as the RTL connects them.
 A lockup latch joins each change of clock branch along a chain, and no chain ends on the first stage of a synchronizer.
 About 4,900 flops give chains of about 1,250.
 

@@ -63,7 +63,7 @@ engine-route: engine-global-route
 
 # hold repair after routing writes 6_1_fill, which stands in for the flow's own copy of 5_route
 engine-hold-eco: engine-route
-	$(call engine_stage,hold_eco,$(ENGINE_RESULTS)/route.hash flow/dfe_engine/extract.tcl flow/dfe_engine/hold_eco.tcl,$(ENGINE_RESULTS)/6_1_fill.odb,$(ENGINE_HOLD_ECO_CMD))
+	$(call engine_stage,hold_eco,$(ENGINE_RESULTS)/route.hash flow/dfe_engine/extract.tcl flow/dfe_engine/hold_eco.tcl flow/dfe_engine/fill_rules.py,$(ENGINE_RESULTS)/6_1_fill.odb,$(ENGINE_HOLD_ECO_CMD))
 
 ENGINE_HOLD_ECO_CMD = $(ENGINE_ORFS) run RUN_SCRIPT=$(abspath flow/dfe_engine/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract && \
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(abspath flow/dfe_engine/hold_eco.tcl) RUN_LOG_NAME_STEM=5_5_hold_eco

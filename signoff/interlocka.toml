@@ -127,6 +127,6 @@ reason = "in test mode the reset synchronizers are bypassed, so rst_n reaches ev
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_eng_fwd/scan_in*", "u_eng_rev/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"

@@ -57,6 +57,12 @@ while {[check_antennas] > 0 && $rounds < 3} {
 }
 puts "hold_eco: $rounds antenna rounds"
 filler_placement $::env(FILL_CELLS)
+
+# metal fill of the engine's own, since the chip's fill does not reach inside it (the top read 7% Metal5 in
+# the windows over the engines). TopMetal2 is the top's, over the engine, so its rules are left out
+set engine_rules $::env(RESULTS_DIR)/fill_engine.json
+exec python3 [file dirname [info script]]/fill_rules.py $::env(FILL_CONFIG) $engine_rules TopMetal2
+density_fill -rules $engine_rules
 global_connect
 check_placement
 check_antennas

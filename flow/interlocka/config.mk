@@ -79,7 +79,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.1
+# Extraction moves SRAM input hold by about 0.15 ns against the placement estimate, and detailed routing
+# lengthens some nets, so hold and the electrical limits are repaired with margin before routing
+# (top-route-2: hold -0.044 ns at SRAM address pins, 38 pins over their capacitance limit)
+export HOLD_SLACK_MARGIN = 0.2
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+# on extracted parasitics after routing
+export ECO_HOLD_MARGIN = 0.05
 
 # routing
 # engine_antenna.tcl repairs slew and capacitance on placement estimates before global routing, and the
@@ -87,5 +94,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/engine_antenna.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
-# decap cells break M1.b next to routed Metal1
+# decap cells go in before detailed routing (decap.tcl), since they break M1.b next to routed Metal1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+# the decap cells leave no room for the flow's diodes after detailed routing, so route_eco.tcl repairs
+# antennas after clearing room beside the gates
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -147,6 +147,54 @@ foreach port [$block getBTerms] {
   }
 }
 
+# The tree builder hangs a lone outlying register straight on a branch net, such as a cdc_fifo read register
+# beside the sample domain 700 um from its branch buffer (244 ps of clock slew at typical against 150).
+# A register over 300 um from its clock driver gets a buffer beside it, shared with close neighbours
+set far_limit [expr {300 * [$block getDbUnitsPerMicron]}]
+set near_limit [expr {50 * [$block getDbUnitsPerMicron]}]
+set local_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set added {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock] || [string match clk* [[$load getInst] getName]]} {
+      continue
+    }
+    lassign [$load getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
+      continue
+    }
+    set local ""
+    foreach item $added {
+      lassign $item candidate candidate_x candidate_y
+      if {abs($x - $candidate_x) + abs($y - $candidate_y) <= $near_limit && [load_count [[$candidate findITerm X] getNet]] < $max_fanout} {
+        set local $candidate
+      }
+    }
+    if {$local eq ""} {
+      incr local_buffers
+      set local [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_local_$local_buffers]
+      $local setLocation $x $y
+      $local setPlacementStatus PLACED
+      set local_net [odb::dbNet_create $block clknet_local_$local_buffers]
+      $local_net setSigType CLOCK
+      [$local findITerm A] connect $net
+      [$local findITerm X] connect $local_net
+      lappend added [list $local $x $y]
+    }
+    $load disconnect
+    $load connect [[$local findITerm X] getNet]
+  }
+}
+puts "clock registers far from their driver: $local_buffers local buffers"
+
 # The tree builder drove all 32 leaf buffers of the compact smp_clk tree from its root. Every clock net over
 # the fanout limit is split into groups of at most 8 neighbouring loads, each behind a buffer of its own
 set split 0

@@ -20,12 +20,61 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Room for the new and resized cells: fill and decap cells within 20 um of each are removed, and the
+# other decap cells stay, since decap cells placed after routing break M1.b beside the router's Metal1
+set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set new_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    lassign [$inst getLocation] x y
+    lappend new_boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+  }
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $new_boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      dict unset before [$inst getName]
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "route_eco: [llength $new_boxes] new or resized cells, $removed fill and decap cells removed beside them"
+
+# only new and resized cells move, so that routed clock nets stay as they are (a moved engine clock buffer
+# reopened the trunk net, whose reroute left an open)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# where the locked neighbours leave no room, legalization runs again with every cell free
+if {[catch {detailed_placement} message]} {
+  puts "route_eco: legalization with locked neighbours failed ($message), every cell freed"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # wires of every net on a new, moved or resized cell are rebuilt
 set touched [dict create]
@@ -52,10 +101,49 @@ global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-# rerouted nets can break the antenna rule again
+# Antennas left by routing and by this repair. The decap cells leave no room for diodes, so fill and decap
+# cells within 10 um of each gate on a violating net are removed first (the flow's own repair after
+# detailed routing is off for this reason)
+set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+set report $::env(REPORTS_DIR)/5_route_eco_antennas.rpt
 set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
+while {[check_antennas -report_file $report] > 0 && $rounds < 3} {
   incr rounds
+  set file [open $report]
+  set nets [regexp -all -inline -line {^Net: (\S+)} [read $file]]
+  close $file
+  if {[llength $nets] == 0} {
+    error "route_eco: check_antennas found violations but $report names no net"
+  }
+  set gates {}
+  foreach {line name} $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "route_eco: no net $name from $report"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend gates [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+      }
+    }
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $gates {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  puts "route_eco: round $rounds, [expr {[llength $nets] / 2}] nets over the antenna rule, $removed fill and decap cells removed"
   repair_antennas -ratio_margin 30
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }

@@ -1,6 +1,7 @@
-# Chains 0 and 1 lead into u_eng_fwd and chains 2 and 3 into u_eng_rev. The top's scan flops are split by
-# location into four segments of equal length, one for each chain, which is inserted between the scan_in
-# pad and the engine's scan_in pin. The engine's scan_out pin already drives the scan_out pad.
+# Chains 0 and 1 pass through u_eng_fwd and chains 2 and 3 through u_eng_rev. The top's scan flops are split
+# by location into four segments of equal length, one for each chain, which is inserted after the engine's
+# scan_out pin, ahead of the gate that holds the scan_out pad low outside test mode. The engines' scan_in pins
+# stay on their pads as in the RTL, so that the engine inputs compare equal in functional mode.
 set ::block [ord::get_db_block]
 set block $::block
 
@@ -172,21 +173,37 @@ lassign [split_units $units unit_y] south north
 lassign [split_units $north unit_x] chain0 chain1
 lassign [split_units $south unit_x] chain2 chain3
 
-set targets {0 {u_eng_fwd 0} 1 {u_eng_fwd 1} 2 {u_eng_rev 0} 3 {u_eng_rev 1}}
+set sources {0 {u_eng_fwd 0} 1 {u_eng_fwd 1} 2 {u_eng_rev 0} 3 {u_eng_rev 1}}
 foreach index {0 1 2 3} segment [list $chain0 $chain1 $chain2 $chain3] {
-  lassign [dict get $targets $index] engine_name bit
-  set engine_pin [[$block findInst $engine_name] findITerm "scan_in\[$bit\]"]
-  set pad [$block findInst u_pad_scan_in_$index]
-  set chain_in [net_of $pad p2c]
+  lassign [dict get $sources $index] engine_name bit
+  set engine [$block findInst $engine_name]
+  set engine_pin [$engine findITerm "scan_out\[$bit\]"]
+  set chain_in [$engine_pin getNet]
 
-  # the sample domain comes first, then the core domain, whose last flop sits nearest the engine pin
+  # the loads of the engine's scan_out (the output gate) move to the segment's end
+  set chain_loads {}
+  foreach iterm [$chain_in getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend chain_loads $iterm
+    }
+  }
+  if {[llength $chain_loads] == 0} {
+    error "scan_stitch: $engine_name scan_out\[$bit\] drives nothing"
+  }
+
+  # the core domain first, from the engine pin, then the sample domain
   set clock_groups [dict create]
   foreach unit $segment {
     dict lappend clock_groups [[net_of [lindex $unit 0] CLK] getName] $unit
   }
-  set core_name [[net_of [$block findInst u_eng_fwd] clk] getName]
+  set core_name [[net_of $engine clk] getName]
   set ordered {}
-  set start [pin_location [$pad findITerm p2c]]
+  set start [pin_location $engine_pin]
+  if {[dict exists $clock_groups $core_name]} {
+    set group [end_on_clean [nearest_order [dict get $clock_groups $core_name] $start]]
+    lappend ordered $group
+    set start [center [lindex $group end end]]
+  }
   foreach clock_name [dict keys $clock_groups] {
     if {$clock_name eq $core_name} {
       continue
@@ -195,37 +212,31 @@ foreach index {0 1 2 3} segment [list $chain0 $chain1 $chain2 $chain3] {
     lappend ordered $group
     set start [center [lindex $group end end]]
   }
-  if {[dict exists $clock_groups $core_name]} {
-    set backwards [nearest_order [dict get $clock_groups $core_name] [pin_location $engine_pin]]
-    lappend ordered [end_on_clean [lreverse $backwards]]
-  }
 
-  # stitch, with a lockup latch at each change of clock and before the engine
+  # stitch, with a lockup latch after the engine and at each change of clock
   set data $chain_in
+  set clock [net_of $engine clk]
   set length 0
   set latches 0
   foreach group $ordered {
-    if {$length > 0} {
-      set first [lindex $group 0 0]
-      set data [lockup_latch scan_lockup_${index}_$latches $clock $data [$first getLocation]]
-      incr latches
-    }
+    set first [lindex $group 0 0]
+    set data [lockup_latch scan_lockup_${index}_$latches $clock $data [$first getLocation]]
+    incr latches
     foreach unit $group {
       foreach flop $unit {
         [$flop findITerm SCD] connect $data
         [$flop findITerm SCE] connect $scan_enable
         set data [output_net $flop Q]
         set clock [net_of $flop CLK]
-        set last $flop
         incr length
       }
     }
   }
-  set data [lockup_latch scan_lockup_${index}_$latches $clock $data [$last getLocation]]
-  incr latches
-  $engine_pin disconnect
-  $engine_pin connect $data
-  puts "scan chain $index: $length top flops, $latches lockup latches, then $engine_name scan_in\[$bit\]"
+  foreach iterm $chain_loads {
+    $iterm disconnect
+    $iterm connect $data
+  }
+  puts "scan chain $index: $engine_name scan_out\[$bit\], then $length top flops with $latches lockup latches"
 }
 
 global_connect
