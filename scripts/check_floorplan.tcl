@@ -439,7 +439,7 @@ proc output_net {inst} {
 }
 
 # the next element of a chain after a net: a breadth-first search through buffers, inverters, delay cells,
-# lockup latches and AND gates (the top holds each scan_out low outside test mode), since a flop's output may also feed functional buffers and repair may have buffered
+# lockup latches and AND or NAND gates (the top holds each scan_out low outside test mode), since a flop's output may also feed functional buffers and repair may have buffered
 # the scan path. A scan input (SCD) is driven by one chain element only, so any found in this tree is the
 # successor. Returns the kind (flop, engine, pad, port or none), the instance or name, and the net after it
 proc chain_successor {net} {
@@ -470,7 +470,7 @@ proc chain_successor {net} {
         return [list engine $inst [[$inst findITerm "scan_out\[$bit\]"] getNet]]
       } elseif {[string match sg13g2_IOPadOut* $master]} {
         return [list pad [string map {u_pad_ ""} [$inst getName]] NULL]
-      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dllrq|dlhq|and2)} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dllrq|dlhq|and2|nand2)} $master]} {
         lappend queue [output_net $inst]
       }
     }

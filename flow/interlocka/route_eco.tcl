@@ -22,8 +22,13 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design_helper
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Once incremental routing has started, the repair finds no parasitics for the nets it edits and falls
+# back on wire-load models (EST-0027), which left 900 um nets on sg13g2_buf_1 at 2.7 ns of slew
+# (top-route-4). Slew and capacitance are therefore repaired on placement estimates, which see the length
+estimate_parasitics -placement
+repair_design_helper
 
 # Room for the new and resized cells: fill and decap cells within 20 um of each are removed, and the
 # other decap cells stay, since decap cells placed after routing break M1.b beside the router's Metal1
@@ -102,9 +107,9 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antennas left by routing and by this repair. The decap cells leave no room for diodes, so fill and decap
-# cells within 10 um of each gate on a violating net are removed first (the flow's own repair after
-# detailed routing is off for this reason)
-set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+# cells within 50 um of each gate on a violating net are removed first, which also clears the rows beside
+# an SRAM pin's 40 um halo (the flow's own repair after detailed routing is off for this reason)
+set reach [expr {50 * [$block getDbUnitsPerMicron]}]
 set report $::env(REPORTS_DIR)/5_route_eco_antennas.rpt
 set rounds 0
 while {[check_antennas -report_file $report] > 0 && $rounds < 3} {
@@ -144,7 +149,10 @@ while {[check_antennas -report_file $report] > 0 && $rounds < 3} {
     }
   }
   puts "route_eco: round $rounds, [expr {[llength $nets] / 2}] nets over the antenna rule, $removed fill and decap cells removed"
-  repair_antennas -ratio_margin 30
+  if {[catch {repair_antennas -ratio_margin 30} message]} {
+    puts "route_eco: antenna repair stopped ($message), the violations stay"
+    break
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "route_eco: $rounds antenna rounds"

@@ -76,11 +76,20 @@ yosys -q -p "read_liberty -ignore_miss_func $FLOW_HOME/platforms/ihp-sg13g2/lib/
   write_verilog -noattr $build/cells.v; write_verilog -noattr -blackboxes $build/memories.v" > "$build/cells.log" 2>&1 \
   || fail "yosys could not write the cell models (see $build/cells.log)"
 
+# pad ring cells without function, which no Liberty describes
+{
+  echo "module bondpad_70x70 (input pad); endmodule"
+  echo "module sg13g2_Corner; endmodule"
+  for size in 200 400 1000 2000 4000 10000; do
+    echo "module sg13g2_Filler$size; endmodule"
+  done
+} > "$build/pad_ring.v"
+
 # shift
 rm -rf "$build/obj"
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
   --top-module scan_shift_tb -Mdir "$build/obj" -o scan_shift \
-  "$build/cells.v" "$build/memories.v" "${netlists[@]}" "$build/scan_shift_tb.v" > "$build/verilator.log" 2>&1 \
+  "$build/cells.v" "$build/memories.v" "$build/pad_ring.v" "${netlists[@]}" "$build/scan_shift_tb.v" > "$build/verilator.log" 2>&1 \
   || fail "verilator did not build the netlist (see $build/verilator.log)"
 "$build/obj/scan_shift" > "$build/sim.log" 2>&1
 grep -E "^SCAN" "$build/sim.log" | head -12

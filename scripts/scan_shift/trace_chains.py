@@ -11,6 +11,8 @@ PASS_PINS = [
     (re.compile(r"sg13g2_dllrq\w*"), "D", "Q", False, False),
     (re.compile(r"sg13g2_and2\w*"), "A", "X", False, False),
     (re.compile(r"sg13g2_and2\w*"), "B", "X", False, False),
+    (re.compile(r"sg13g2_nand2\w*"), "A", "Y", False, True),
+    (re.compile(r"sg13g2_nand2\w*"), "B", "Y", False, True),
     (re.compile(r"sg13g2_IOPadIn"), "pad", "p2c", False, False),
     (re.compile(r"sg13g2_IOPadOut\w*"), "c2p", "pad", False, False),
 ]
@@ -85,7 +87,13 @@ def parse(paths):
                         fail(f"{path}: cannot parse '{statement[:80]}'")
                     connections = {}
                     for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", instance.group(3)):
-                        if expression.strip():
+                        expression = expression.strip()
+                        if expression.startswith("{"):
+                            # a bus pin joined to a concatenation, most significant bit first
+                            elements = [e for e in expression.strip("{} \n").split(",")]
+                            for index, element in enumerate(elements):
+                                connections[f"{pin}[{len(elements) - 1 - index}]"] = net_name(element)
+                        elif expression:
                             connections[pin] = net_name(expression)
                     module.instances.append((instance.group(1), instance.group(2), connections))
             modules[module.name] = module
