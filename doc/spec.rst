@@ -262,22 +262,26 @@ The outlines follow from the same 53% rule.
      - engine-place-2
    * - engine outline (die)
      - 840 x 920 um
-     - 1,081.5 x 1,182.3 um
-     - engine-place-2
-   * - top cell area, without engines, placed
+     - 1,060.1 x 1,158.9 um
+     - engine-route-2
+   * - engine utilization at the first floorplan
+     - 53%
+     - 53.15%
+     - engine-route-2
+   * - top cell area, without engines, at the first floorplan
      - 116,600 um2
-     - 120,170 um2
-     - top-place-2
+     - 130,299 um2
+     - top-route-4
    * - top core and utilization
      - 2,380 x 2,380 um, 52.9%
-     - 2,749.4 x 2,748.1 um, 53.02%
-     - top-place-2
+     - 2,714.9 x 2,714.0 um, 53.25%
+     - top-route-4
    * - die
      - 3,100 x 3,100 um
-     - 3,471 x 3,471 um
-     - top-place-2
+     - 3,437 x 3,437 um
+     - top-route-4
 
-The region table below keeps the plan's coordinates for the planned core. The flow places each region by the same rules relative to the measured core and engine outline.
+The region table below keeps the plan's coordinates for the planned core. The flow places each region by the same rules relative to the measured core and engine outline, with one addition: the packet buffers and the engines stand 60 um further east, and the strip west of the packet buffers is left to routing. Over an SRAM only Metal5 is free, and it runs east-west, so without the strip every net between the packet buffer channels had to pass the west gap or the pad ring.
 
 Regions
 ~~~~~~~
@@ -376,9 +380,10 @@ Core clock tree
 ~~~~~~~~~~~~~~~
 
 ``clk`` enters beside the northwest corner, far from its loads.
-A buffered trunk on Metal4 and Metal5, routed at double width and double spacing, runs east along the north strip, south in the west gap and east again to a tap in the central channel, about 2.5 mm in all.
-From the tap, branches drive the clock pins of both engines, the two packet buffer channels, the southwest region and the east column.
-The top's leaves are balanced against the insertion delay given in the engine's own abstract.
+A buffered trunk on Metal4 and Metal5, routed at double width and double spacing, runs east along the north strip and south in the west gap to a tap in the central channel, about 2.2 mm in all, with five ``sg13g2_buf_16`` at up to 600 um apart.
+Every clock net of the top is routed on Metal4 and Metal5, whose resistance is a quarter of the lower layers'.
+From the tap, the tree drives the two packet buffer channels, the southwest region and the east column.
+Each engine's clock pin is fed from the trunk at the point whose arrival lies the engine's own insertion (from its abstract) ahead of the top's leaves, so that the engine's flops line up with the top's.
 
 SRAM clock pins are tapped level with the flops.
 An earlier tap would help the SRAM input hold but would use more skew than the budget leaves.
@@ -417,7 +422,8 @@ The OCV share follows from the 1.8 ns below the tap derated by 5% early and late
 Sample clock
 ~~~~~~~~~~~~
 
-``smp_clk`` passes its test clock mux beside its pad and drives a small local tree in the southwest region, with less than 1 ns of insertion from the pin.
+``smp_clk`` passes its test clock mux at the west edge of the core and drives a small local tree in the southwest region, with less than 1 ns of insertion from the pin as the aim.
+The packet buffers' halos cover the core edge in front of the pad, so the mux stands about 150 um below it, in the first free row.
 The port's 2 ns minimum input delay is its only hold margin, so the tree is kept short instead of balanced with ``clk``.
 
 Output clock

@@ -135,14 +135,20 @@ if {$level eq "interlocka"} {
 }
 # registers clocked straight from the trunk's tap for their output budget (the status registers) are
 # reported as a group of their own and left out of the core skew
+# reported as a group of their own and left out of the core skew; a local buffer that the flow put beside
+# a register far from its clock driver counts as part of the register's own wire
 proc tap_clocked {instance} {
-  foreach iterm [$instance getITerms] {
-    set net [$iterm getNet]
-    if {[[$iterm getMTerm] getName] eq "CLK" && $net ne "NULL" && [$net getName] eq "clk_tap"} {
-      return 1
+  set iterm [$instance findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match clkbuf_local_* [[$driver getInst] getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
     }
   }
-  return 0
+  return [expr {$net ne "NULL" && [$net getName] eq "clk_tap"}]
 }
 
 set group_clock {}

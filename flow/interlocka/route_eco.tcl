@@ -20,15 +20,73 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Once incremental routing has started, the repair finds no parasitics for the nets it edits and falls
+# back on wire-load models (EST-0027), and top-route-4 kept 900 um nets on sg13g2_buf_1. A repair on
+# placement estimates (top-route-5) inserted more cells than the decap-filled rows could legalize. So the
+# drivers of pins over their slew or capacitance limit are listed here on the extracted wires, and each is
+# swapped for a stronger cell of its kind once incremental routing has started
+with_output_to_variable checks {report_check_types -max_slew -max_capacitance -violators}
+set weak {}
+foreach line [split $checks "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "route_eco: no pin $pin_name from report_check_types"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getType] eq "CORE" && ![$inst isDoNotTouch]} {
+      dict set weak [$inst getName] [list $inst $cell $net]
+    }
+  }
+}
+
+# the strongest cell of the same kind up to drive 8, since a larger input would load the stage before
+proc stronger_cell {master_name} {
+  if {![regexp {^(.*)_([0-9]+)$} $master_name -> stem drive]} {
+    return ""
+  }
+  set best ""
+  set best_drive $drive
+  foreach lib_cell [get_lib_cells -quiet ${stem}_*] {
+    if {[regexp {_([0-9]+)$} [get_name $lib_cell] -> other] && [get_name $lib_cell] eq "${stem}_$other" \
+        && $other > $best_drive && $other <= 8} {
+      set best [get_name $lib_cell]
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# Once incremental routing has started, the repair finds no parasitics for the nets it edits and falls
-# back on wire-load models (EST-0027), which left 900 um nets on sg13g2_buf_1 at 2.7 ns of slew
-# (top-route-4). Slew and capacitance are therefore repaired on placement estimates, which see the length
-estimate_parasitics -placement
+set sized 0
+set buffered 0
+foreach item [dict values $weak] {
+  lassign $item inst cell net
+  set stronger [stronger_cell [[$inst getMaster] getName]]
+  if {$stronger ne ""} {
+    replace_cell $cell $stronger
+    incr sized
+  } else {
+    # a driver with no stronger kind gets a sg13g2_buf_8 beside it for the whole net
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_drive_$buffered -net_name eco_drive_net_$buffered
+  }
+}
+puts "route_eco: [dict size $weak] drivers of pins over their slew or capacitance limit, $sized sized up, $buffered buffered"
 repair_design_helper
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Room for the new and resized cells: fill and decap cells within 20 um of each are removed, and the
 # other decap cells stay, since decap cells placed after routing break M1.b beside the router's Metal1
