@@ -3,6 +3,7 @@ Interlocka-DFE design review
 
 This table keeps the faults that were shown in the plan before design work began, each with its failing case, the fix now in the specification and the test or run that covers it.
 Rows 1 to 15 come from the first review of the plan and rows 16 to 18 from a second review of the same plan.
+Rows 19 to 25 come from a review of the floorplan, clock, scan and fill changes made for top-route-4, worked against its sign-off data.
 
 .. list-table::
    :header-rows: 1
@@ -97,9 +98,44 @@ Rows 1 to 15 come from the first review of the plan and rows 16 to 18 from a sec
      - The capture cycle (``test_mode`` high, ``scan_en`` low) was timed in neither mode, so hold from the FIFO read pointer on the core branch into the write-side synchronizer on the sample branch was unchecked.
      - serious
      - ``shift`` holds only ``test_mode`` and leaves ``scan_en`` free, so capture is timed at 25 MHz with every flop on ``clk`` and without the asynchronous exceptions. The clock mux, reset bypass and SRAM disable follow ``test_mode``.
-     - sign-off timing in ``shift`` (not run yet)
+     - sign-off timing in ``shift``, met in top-route-4 (setup +5.06 ns, hold +0.104 ns)
    * - 18
      - The order of the tail training block was not defined between the transmitter and the reverse engine, which could train on the wrong symbols.
      - serious
      - One training sequence ``g`` is defined and the tail block is sent time-reversed, so each engine meets ``g[0]``, ``g[1]`` and so on in its own order.
      - the model's transmitter, which builds packets from the specification independently of the RTL, and every bench case with a tail training block
+   * - 19
+     - Chain 2 leaves ``u_eng_rev`` ``scan_out[0]`` over about 1,000 um of unbuffered wire to the segment's first lockup latch, so the engine pin drives 443 fF and the latch input sees 2.84 ns of slew at slow against 2.507 ns. The route ECO sizes only standard cells and cannot mend it.
+     - moderate
+     - Open. Place the first lockup latch of each segment at the engine's ``scan_out`` pin, or choose the segments by distance from the engine pins.
+     - sign-off electrical (counted among the slew misses in ``signoff/pending``)
+   * - 20
+     - The decap cells fill every row, so the post-route ECO finds room for its cells only by removing them, and the Activ rule is still missed (33.1% against 35%).
+     - moderate
+     - Open. Leave free sites in the decap fill, for example in the packet buffer channels and beside the SRAM halos, and find the rest of the Activ outside the rows.
+     - sign-off drc density, top-route-4
+   * - 21
+     - The engines' clock buffers sit at the engine pins and are fed from ``clk_trunk_1`` about 1.7 mm away. The buffer then takes 0.40 ns instead of the 0.12 ns assumed, the engine pin arrives 0.25 to 0.29 ns after its target, and the 247 fF on ``clk_trunk_1`` slows every later trunk stage by about 0.1 ns.
+     - moderate
+     - Open. Put the engine's buffer beside the chosen trunk buffer so that it drives the long wire as a net of its own, and time again at the engine pin.
+     - ``scripts/clock_report.tcl`` (skew 0.437 ns in top-route-4, within 0.6 ns)
+   * - 22
+     - The status registers move to the trunk's tap after the chains are stitched, so a chain changes clock branch at them without a lockup latch. Hold repair needed two ``sg13g2_dlygate4sd3_1`` on the next flop's scan input.
+     - minor
+     - Open. Stitch after ``post_cts.tcl``, or put the status registers at a segment end behind a latch.
+     - sign-off hold in ``shift`` (met after repair)
+   * - 23
+     - The lockup latches after the engines are clocked from top tree leaves, not from the engine's clock, so the half cycle of hold margin lands on the latch-to-flop path, where it is not needed.
+     - minor
+     - Open. Connect each latch's ``GATE_N`` to its engine's clock buffer output after ``post_cts.tcl``.
+     - sign-off hold in ``shift`` (worst +0.104 ns at fast)
+   * - 24
+     - The flow mode leaves ``test_mode`` free, so ``scan_out`` is timed at the functional period with its 1 ns budget and shows -0.37 to -1.43 ns in every flow report, which hides the real worst slack.
+     - minor
+     - Open. Give ``scan_out`` the shift budget in the flow mode. Sign-off times it in ``shift`` at 40 ns and holds it low in ``func``.
+     - flow reports of top-route-4
+   * - 25
+     - The floorplan notes and the lockup latch entry of the sign-off configuration still described the earlier fill cells, latch counts, status register clocking and chain order.
+     - minor
+     - Corrected in the floorplan notes and the sign-off configuration.
+     - reading

@@ -81,8 +81,71 @@ Area is standard-cell area without macros. Overflow is from a global-route estim
      - 0
      - 0 (router)
      - 4,054,294 with macros, 54%
+   * - engine-route-2
+     - ``dfe_engine``
+     - GDS, post-route hold ECO with antenna repair
+     - +0.845 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 0
+     - 0 (kit decks)
+     - 485,406
+   * - engine-route-3
+     - ``dfe_engine``
+     - engine-route-2 with the engine's own metal fill
+     - +0.845 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 0
+     - 0 (kit decks)
+     - 485,406
+   * - top-grt-trial
+     - ``interlocka``
+     - global route, engine views from its built tree
+     - +0.57 (flow mode -1.72 at ``scan_out``)
+     - 0
+     - +0.11
+     - 0 (9 extra iterations)
+     - not run
+     - not recorded
+   * - top-route-2
+     - ``interlocka``
+     - GDS with seal ring and fill
+     - met (sign-off)
+     - 0
+     - -0.044 (sign-off, fast, 11 endpoints)
+     - 0
+     - density only (kit decks)
+     - not recorded
+   * - top-route-3
+     - ``interlocka``
+     - stopped in the route ECO's legalization
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+   * - top-route-4
+     - ``interlocka``
+     - GDS with seal ring, fill and decap cells
+     - +0.576 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     - 0
+     - see its record
+     - 176,140
+   * - top-route-5
+     - ``interlocka``
+     - stopped in the route ECO's legalization
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
 
-The DRC column counts the router's markers. The kit's decks have not finished on either GDS.
+The DRC column counts the router's markers where it names no deck.
 
 Testbench and mutant runs
 -------------------------
@@ -206,3 +269,157 @@ Detailed routing was started with timing far from met, against the team's rule, 
 A trunk buffer and its net share the name ``clk_trunk_N``, so the final netlist cannot be read and rtl, structure, crossings, equiv, gatesim, power and ir stopped with an error. ``clock_trunk.tcl`` has been changed to name them apart, and the layout has not been rebuilt with it.
 The GDS holds the seal ring, the kit's metal fill and an Activ and GatPoly tile fill that placed only 35,779 um2 and 7 um2, so the density rules will fail until the fill is redone.
 The next run needs ``repair_design`` and ``repair_timing`` on extracted parasitics with an ECO route, a placement of the sample domain that keeps it out of the west channel, and the engine views of engine-route-1.
+
+engine-route-2 and engine-route-3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+engine-route-2 is the engine rebuilt from synthesis with three changes from engine-route-1.
+``CORE_UTILIZATION`` 55.2 gives 53.15% at the first floorplan after the synthesis buffers are removed, the SRAM halos are hard placement blockages as well as cut rows, and the hold ECO repairs antennas and routes again until ``check_antennas`` is clean.
+The die came to 1,060.1 x 1,158.9 um.
+The hold ECO started from -0.061 ns, rerouted 109 nets and needed one antenna round.
+``signoff run signoff/dfe_engine.toml --record`` then passed all 28 checks (SIGNOFF PASS), with setup +0.845 ns and hold +0.065 ns at the worst corner, 28.7 mW, and drc and lvs clean. The engine's limits do not ask for density.
+
+The kit's density deck on that GDS read Metal5 at 6.8% and Metal2 to Metal4 at 12 to 16%, and the chip's windows over the engines then fell below the 25% local metal minimum on Metal5.
+engine-route-3 adds the platform's metal fill rules, without TopMetal2, which the top uses over the engine, at the end of the hold ECO.
+engine-route-3 passed all 28 checks again with the same figures (``signoff run signoff/dfe_engine.toml --record``); its drc ran in 1,020 s. ``scripts/clock_report.tcl`` on its final database with the flow's SPEF read an insertion of 1.539 to 1.723 ns at the flops and 1.597 ns at the SRAM clock pins, a skew of 0.185 ns and hold buffers at 0.28% of the cell area. ``scripts/scan_shift/run.sh dfe_engine`` on its sign-off netlist shifted both chains (1,132 and 1,131 flops).
+The chip's density deck on top-route-4 still read Metal2 to Metal5 under 25% in the windows over the engines, so the platform's fill shapes (5 x 2 um with 1 um clearance) do not reach the density that the chip needs there.
+
+top-grt-trial
+~~~~~~~~~~~~~
+
+The first top runs of this round went only to global route, on the engine's views from its built tree, to find why top-route-1 had failed.
+Global routing of top-route-1's floorplan reported overflow on tiles of zero horizontal capacity inside the west pad ring, on nets such as ``pb_write_data[4]``, and needed 25 extra iterations.
+The packet buffers stood flush with the core's west edge, and over an SRAM only Metal5 is free, running east-west, so every net between the packet buffer channels had to climb the west gap or pass the pad ring.
+The detours gave nets of 0.69 pF and a slew of 9.4 ns at a ``sg13g2_nand3b_1``, and setup of -6.17 ns at ``u_packet_writer.pb_write_data[57]``.
+The clock reached the packet buffers at 3.93 ns: nine ``sg13g2_buf_8`` of trunk took 1.63 ns, and the tree below the tap had eleven levels of ``sg13g2_buf_16``, because the flow estimated clock wires with the lower layers' resistance (2.49 ohm/um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - packet buffers and engines 60 um east, a routing strip west of the packet buffers
+     - the zero-capacity overflow beside the pads
+   * - every ``smp_clk`` register held in the southwest corner through global placement
+     - the sample domain had been drawn into the packet buffer channels
+   * - clock nets on Metal4 and Metal5, estimated with those layers; five ``sg13g2_buf_16`` of trunk at up to 600 um; 400 um between tree buffers
+     - insertion
+   * - ``scan_out`` ANDed with ``test_mode`` in the RTL
+     - ``scan_out`` missed its 1 ns functional output budget by 2.9 ns, for pins that carry nothing in functional use
+   * - the flow's repair on global-route parasitics switched back on
+     - long nets unrepaired after global route
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, global route, slow
+     - Before
+     - After
+   * - setup WNS, functional paths
+     - -6.17 ns
+     - +0.57 ns
+   * - setup WNS, flow mode (``scan_out`` at the functional period)
+     - -6.17 ns
+     - -1.72 ns
+   * - hold WNS
+     - -0.27 ns
+     - +0.11 ns
+   * - extra global-route iterations
+     - 25
+     - 9
+   * - clock arrival at the top's leaves
+     - 3.8 to 4.2 ns
+     - 2.4 to 2.8 ns
+
+top-route-2
+~~~~~~~~~~~
+
+top-route-2 took these changes to GDS on the views of engine-route-2.
+``signoff run signoff/interlocka.toml`` passed setup in both modes at all three corners, routing (the ports now sit on the pads' Metal5 shapes), antenna, placement, corners, constraints and the bench, and lvs apart from the engine's own proof.
+It failed hold at SRAM address pins (-0.044 ns at fast, 11 endpoints), slew and capacitance on 38 to 83 pins lengthened by detailed routing, fanout on the ``smp_clk`` root (32 loads) and on a leaf that an SRAM clock pin had joined (9), clock slew of 233 ps at three ``cdc_fifo`` read registers hung on a branch 700 um away, the supply of ``u_out_clk_drv`` (``global_connect`` passes over a dont_touch cell), the crossings (no entries yet), and the engines' ``scan_in`` pins in equiv and rtl, which the scan segments in front of the engines had rewired.
+The kit's density deck read Activ 28.4% and GatPoly 11.9% against 35% and 15%, and local metal windows under 25% over the engines and in the east column.
+The other DRC decks found nothing.
+
+The fixes: a post-route ECO on extracted parasitics, hold and electrical repair with margin before routing, SRAM clock pins on leaf nets with room, clock nets split at 8 loads, a local clock buffer for registers over 300 um from their clock driver, supplies connected with the dont_touch flag lifted, crossing entries, the scan segments after the engines' ``scan_out`` pins, decap cells in the row gaps before detailed routing, and the engine's own metal fill (engine-route-3).
+
+top-route-3
+~~~~~~~~~~~
+
+The first runs with these fixes stopped twice in legalization.
+With every neighbour of the ECO's resized registers held, there was no room for them in the packet buffer channels (DPL-0036).
+With the rows full of decap cells, the flow's antenna repair after detailed routing found no room for its nine diodes, and the ECO's own repair, which cleared 10 um around each gate, none for a diode beside an SRAM pin inside its 40 um halo.
+The ECO now frees every cell when the held legalization fails, clears 20 um around new and resized cells and 50 um around the gates of nets over the antenna rule, and the flow's own repair after routing is off.
+
+top-route-4
+~~~~~~~~~~~
+
+top-route-4 carries the fixes of top-route-2 and top-route-3 to GDS on the views of engine-route-3.
+Decap cells took the row gaps before detailed routing (207,959 ``sg13g2_decap_8`` and 2,148 ``sg13g2_decap_4``), which made detailed routing take 12 minutes instead of 5.
+The route ECO started from setup -0.367 ns (the flow mode's ``scan_out``) and hold +0.026 ns, sized or buffered 17 cells, rerouted 49 nets and needed one antenna round for 13 nets.
+The scan segments follow the engines with 1, 1, 2 and 2 lockup latches, and the chains are 1,432, 1,431, 1,431 and 1,431 flops long.
+
+``signoff run signoff/interlocka.toml -D top_build=build/interlocka_r4 --record`` passed 27 checks, among them slack (setup +0.576 ns, hold +0.039 ns, both modes and all corners), clocks, equiv, rtl, crossings, gatesim, grid, ir, power, lvs, levels and goals.
+It failed routing on two Metal2 shorts between ``clk_core`` and the ``clk`` pad, left by the ECO's antenna round, whose legalization had moved the first trunk buffer, and kept open electrical (23 slew and 13 capacitance pins) and the density rules of drc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-2
+     - top-route-4
+   * - hold WNS, sign-off
+     - -0.044 ns (11 endpoints)
+     - +0.039 ns
+   * - pins over slew, slow
+     - 83
+     - 23
+   * - pins over capacitance, slow
+     - 38
+     - 13
+   * - fanout over 8
+     - 3 pins
+     - none
+   * - clock slew over 150 ps at typical
+     - 3 pins
+     - none
+   * - Activ, GatPoly density
+     - 28.4%, 11.9%
+     - 33.1%, 15.7%
+   * - local metal windows under 25%
+     - 55
+     - 26
+
+``scripts/clock_report.tcl`` on its final database with the flow's SPEF read insertion up to 2.729 ns, skew 0.437 ns over every ``clk`` sink with the engines' flops and the SRAM pins, ``smp_clk`` at 1.377 to 1.387 ns, and hold buffers at 8.07% of the cell area (the 0.2 ns hold margin before routing).
+``scripts/scan_shift/run.sh interlocka`` shifted all four chains through both engines, and ``scripts/xcheck/run.sh --netlist`` found no unknown control output in 14,332 clk edges.
+
+flat-timing-routed
+~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` on the sign-off netlists and extracted SPEF of engine-route-3 and top-route-4, both engine instances linked to the engine's netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - func, slow
+     - +0.576
+     - +0.100
+   * - shift, slow
+     - +5.076
+     - +0.189
+   * - func, fast
+     - +4.084
+     - -0.012 (TNS -0.023)
+   * - shift, fast
+     - +8.019
+     - +0.041
+
+The two hold misses are ``B_DIN[31]`` of the feedback coefficient SRAM in each engine, which passes at +0.065 ns in the engine's own run. In the chip the engine's clock pin sees the top's buffer instead of the engine constraints' driver, and its tree arrives a few picoseconds differently. The engine needs more hold margin at its SRAM inputs; the run fails and the miss is listed in the README.
+
+top-route-5
+~~~~~~~~~~~
+
+A rerun of top-route-4's ECO that repaired slew and capacitance on placement estimates instead of the wire-load models found many more nets to buffer, and legalization then failed with every neighbour free, since the decap cells leave no room beyond the 20 um cleared around each new cell. The flow keeps top-route-4's ECO.
+

@@ -13,3 +13,19 @@ dfe_engine,setup_slack_ns,0.84494
 dfe_engine,synth_cells,39598
 dfe_engine,timed_endpoints,12584
 dfe_engine,wire_length_um,1.2729e+06
+interlocka,bench_cycles_per_symbol,270
+interlocka,bench_latency_us,2744.8
+interlocka,cell_area_um2,176142
+interlocka,core_area_um2,7.36829e+06
+interlocka,die_area_um2,1.1813e+07
+interlocka,excepted_endpoints,644
+interlocka,exceptions,13
+interlocka,hold_slack_ns,0.039286
+interlocka,max_delays_ns,10
+interlocka,multicycles,6
+interlocka,period_ns,10
+interlocka,power_mw,75.3633
+interlocka,setup_slack_ns,0.576209
+interlocka,synth_cells,6038
+interlocka,timed_endpoints,7475
+interlocka,wire_length_um,1.07228e+06

@@ -92,7 +92,7 @@ sdc = ["constraints/interlocka.sdc"]
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain changes clock branch, before each engine and after the sample domain; reset tied inactive"
+reason = "lockup latches where a scan chain changes clock branch, after each engine and before the sample domain; reset tied inactive"
 
 # clock-domain crossings
 [[crossing]]

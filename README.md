@@ -4,39 +4,38 @@ Interlocka-DFE is a four-channel bidirectional soft-combining decision-feedback 
 It stores each QPSK packet of up to 1,024 symbols from four hydrophone channels, equalizes it forward and time-reversed in two identical engines (32 T/2 feedforward taps a channel, 96 feedback taps, LMS adaptation and a second-order phase tracker), scales each direction's LLRs by its running error power, merges the directions by reliability and sends two soft bits per data symbol.
 The chip is built in IHP SG13G2 with OpenROAD-flow-scripts at 100 MHz, from the chip top `interlocka` with its pad ring and the hardened partition `dfe_engine`, which is placed twice.
 
-![Routed chip top, first pass](runs/top_routed.png)
+![Routed chip top, top-route-4](runs/top_routed.png)
 
-The design is not signed off. Both levels have been synthesized at full size, placed on the planned floorplan, given clock trees and scan chains, routed and streamed to GDS once. The engine's first full sign-off run passes every check that had finished except one antenna net. The top's first routed pass fails timing, because long nets went unrepaired after global route, and its drc and lvs have not run. Every miss stands in `signoff/pending`.
+The engine `dfe_engine` is signed off: `signoff run signoff/dfe_engine.toml` passes all 28 checks on engine-route-3 (SIGNOFF PASS).
+The chip top `interlocka` is routed to GDS with seal ring, fill and decap cells (top-route-4) and passes 27 sign-off checks, setup and hold in both modes at every corner among them. Three stand in `signoff/pending`: slew and capacitance on 23 and 13 packet buffer pins, two Metal2 shorts that the route ECO left at the `clk` pad, and the kit's density rules (Activ 33.1% against 35%, and metal under 25% in the windows over the engines).
+The RTL is frozen at commit c10daaf. After freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| cycles per symbol, 64-symbol workload, at the ports | at most 560 | 270 | bench `+test=workload`, commit 499cd28 |
-| latency, 1,024 symbols, last byte to first output byte | at most 5,800 us | 2,744.8 us | bench `+test=latency`, commit 499cd28 |
+| cycles per symbol, 64-symbol workload, at the ports | at most 560 | 270 | bench `+test=workload`, commit 499cd28; sign-off goal on top-route-4 |
+| latency, 1,024 symbols, last byte to first output byte | at most 5,800 us | 2,744.8 us | bench `+test=latency`, commit 499cd28; sign-off goal on top-route-4 |
 | decision loop | at most 6 cycles | 5 cycles | engine unit harness (not committed), RTL of commit 499cd28 |
-| utilization at the first floorplan, top | 53% | 53.02% | top-place-2 |
-| utilization at the first floorplan, engine | 53% | 53% (CORE_UTILIZATION) | engine-place-2 |
-| setup at placement, slow corner, ideal clock, engine | WNS no worse than -0.5 ns | +0.82 ns | engine-place-2 |
-| setup at placement, slow corner, ideal clock, top | WNS no worse than -0.5 ns | +0.72 ns | top-place-2 |
-| testbench on RTL, both levels | every run passes | 10 of 10 | bench-1, commit 499cd28 |
+| utilization at the first floorplan, engine | 53% | 53.15% | engine-route-2, `scripts/check_floorplan.tcl` |
+| utilization at the first floorplan, top | 53% | 53.25% | top-route-4, `scripts/utilization.tcl` |
+| engine sign-off, every check | SIGNOFF PASS | PASS, 28 checks | engine-route-3 |
+| engine setup and hold, every mode and corner | no violation | +0.845 ns and +0.065 ns | engine-route-3 |
+| top setup and hold, every mode and corner | no violation | +0.576 ns and +0.039 ns | top-route-4 |
+| top slew, capacitance and fanout | no violation | 23 pins over slew, 13 over capacitance (slow) | top-route-4 |
+| flat timing, both levels' netlists and SPEF | no violation | setup +0.576 ns; hold +0.100 ns slow, -0.012 ns fast (func, two SRAM pins inside the engines) | flat-timing-routed |
+| clock insertion, pad to any flop or SRAM clock pin, slow | at most 3.5 ns | top 2.73 ns, engine 1.72 ns | top-route-4 and engine-route-3, `scripts/clock_report.tcl` |
+| clock skew, every `clk` sink including SRAMs and both engines | at most 0.6 ns | 0.437 ns top, 0.185 ns engine | the same |
+| hold buffers | under 10% of cell area | 8.07% top, 0.28% engine | the same |
+| `smp_clk` insertion from the pin | at most 1 ns (specification budget) | 1.39 ns | top-route-4, `scripts/clock_report.tcl` |
+| static IR drop | top 2%, engine 1% | pass | top-route-4 and engine-route-3, `signoff` ir |
+| DRC, LVS | no violation | engine clean; top LVS clean, DRC density rules only, router checker 2 shorts | engine-route-3, top-route-4 |
+| scan shift through every chain | every chain | 4 top chains of 1,432, 1,431, 1,431 and 1,431 flops, engine 1,132 and 1,131 | `scripts/scan_shift/run.sh` on the sign-off netlists |
+| no unknown control output after reset (Icarus) | none | none in 14,332 clk edges, RTL and routed netlists | `make xcheck`, `scripts/xcheck/run.sh --netlist` |
+| testbench on RTL and netlists, both levels | every run passes | pass | engine-route-3 and top-route-4, `signoff` bench and gatesim |
 | mutants, top | 85% of 30 and 70% of 20 | 26 of 30, 16 of 20 | mutants-2, commit 68351c8 |
 | mutants, engine | 85% of 30 and 70% of 20 | 30 of 30, 15 of 20 | mutants-2, commit 68351c8 |
-| coverage, top | 90% lines and branches | pass | `signoff run signoff/interlocka.toml --only coverage`, commit 499cd28 |
-| coverage, engine | 90% lines and branches | 100% and 100% | mutants-2, commit 68351c8 |
-| no unknown control output after reset (Icarus) | none | none in 14,332 clk edges | `make xcheck`, commit cc482a9 |
-| engine setup and hold after routing, every mode and corner | no violation | pass (42 of 42 slack items) | engine-route-1, `signoff run signoff/dfe_engine.toml` |
-| engine clock insertion, flops and SRAM pins, slow | at most 3.5 ns | 1.774 to 1.989 ns, SRAM pins 1.733 ns (placement estimate) | engine-route-1, `scripts/clock_report.tcl` on 4_cts.odb |
-| engine clock skew | at most 0.6 ns | 0.255 ns | the same |
-| engine hold buffers | under 10% of cell area | 0.21% at the tree; 98 hold cells after the post-route ECO | the same |
-| engine static IR drop | at most 1% | pass | engine-route-1, `signoff` ir |
-| engine antenna | no violation | 1 net, ratio 243.6 against 200 | engine-route-1 |
-| top setup after routing, slow | no violation | -9.97 ns | top-route-1, `signoff run signoff/interlocka.toml` |
-| top hold after routing | no violation | -1.14 ns, 169 endpoints | top-route-1 |
-| top clock insertion, flops, slow | at most 3.5 ns | about 3.1 to 3.5 ns (flow estimate) | top-route-1 |
-| top clock spread between sinks | at most 0.6 ns | about 1 ns at the tree | top-route-1 |
-| smp_clk insertion from the pin | at most 1 ns | about 2.1 ns | top-route-1 |
-| DRC, LVS | no violation | engine: not finished; top: not run | |
+| coverage | 90% lines and branches | top 100% and 98.6%, engine 100% and 100% | `signoff --only coverage` (CI) |
 
 Runs are recorded in [runs/](runs/README.rst).
 
@@ -52,19 +51,25 @@ Runs are recorded in [runs/](runs/README.rst).
 The tools needed are the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3.
 
 The test command is `make ci` (CI runs it through `.ci/run`).
-It checks that the committed cases match the reference model, runs the testbench and mutants at both levels through `signoff`, takes the engine through placement with its placed checks, synthesizes the top, and runs `signoff --early` on each level.
-The top's synthesis reads the engine's timing views, which are written from the routed engine, so CI also routes the engine and takes over an hour, well past the 20 minutes it aims at. Views from the placed engine would bring it back near that aim.
+It checks that the committed cases match the reference model, runs the testbench, coverage and mutants at both levels through `signoff`, runs the four-state check on the RTL, takes the engine through placement with its placed and floorplan checks, writes the engine's views from its global placement, synthesizes the top against them, and runs `signoff --early` on each level. A clean clone took about 8 minutes.
+
+`make signoff` runs outside CI. It rebuilds both levels to GDS, runs `signoff` on the engine and then the top, and the project's own checks on the layouts: flat timing at slow and fast in both modes, the clock report of each level, scan shift through every chain, the four-state check on RTL and on the routed netlists, the floorplan checks and the utilization of each level.
 
 | Target | What it does |
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make engine-place`, `make engine-abstract` | engine synthesis, floorplan, placement and its timing views |
-| `make top-place` | top synthesis, floorplan and placement |
+| `make engine-place`, `make engine-abstract` | engine synthesis, floorplan, placement and its timing views from the routed engine |
+| `make top-gds` | the top from synthesis to the finished GDS |
 | `make ci` | the CI steps above |
+| `make signoff` | every level to GDS, sign-off and the own checks |
 
 Build results go to `build/`, which should be a link to a folder outside the checkout.
-A stage is rerun only when the content of its inputs changes.
+A stage is rerun only when the content of its inputs changes. `TOP_BUILD` moves the top's build folder, and `signoff run signoff/interlocka.toml -D top_build=FOLDER` signs off the top from there.
 
 ## Open items
 
-Open items and misses with their figures are listed in `signoff/pending`.
+Open sign-off items with their figures are listed in `signoff/pending`. Misses of the project's own checks and of specification budgets that `signoff` does not judge are listed here.
+
+- Flat timing at the fast corner in functional mode reads hold -0.012 ns at two `B_DIN` pins of the feedback coefficient SRAM inside the engines, which pass at +0.065 ns in the engine's own run. The engine needs more hold margin at those pins.
+- `smp_clk` reaches its registers 1.39 ns after the pin against the specification's 1 ns budget. Sign-off hold at the sample port passes.
+- The kit's density rules are met neither by the engine's metal fill over the engines nor by the decap cells for Activ.
