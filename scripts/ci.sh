@@ -3,22 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-failed=()
-passed=()
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "== $name"
-  if "$@"; then
-    passed+=("$name")
-    echo "== $name: pass ($((SECONDS - start)) s)"
-  else
-    failed+=("$name")
-    echo "== $name: FAIL ($((SECONDS - start)) s)"
-  fi
-}
+source scripts/steps.sh
 
 # tools that every step needs
 for tool in python3 yosys openroad verilator signoff make; do
@@ -43,8 +28,4 @@ step engine-abstract make engine-abstract-placed
 step top-synth make top-synth TOP_ENGINE_SOURCE=$PWD/$early_views
 step top-early make top-early TOP_ENGINE_SOURCE=$PWD/$early_views TOP_SIGNOFF_ARGS="-D engine_views=$early_views"
 
-echo "${#passed[@]} passed, ${#failed[@]} failed"
-if [ ${#failed[@]} -gt 0 ]; then
-  echo "failed steps: ${failed[*]}"
-  exit 1
-fi
+steps_summary

@@ -3,22 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-failed=()
-passed=()
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "== $name"
-  if "$@"; then
-    passed+=("$name")
-    echo "== $name: pass ($((SECONDS - start)) s)"
-  else
-    failed+=("$name")
-    echo "== $name: FAIL ($((SECONDS - start)) s)"
-  fi
-}
+source scripts/steps.sh
 
 # layouts
 step engine-gds make engine-abstract engine-routed-image
@@ -40,8 +25,4 @@ step floorplan-top make top-check-floorplan TOP_SCAN_STAGE=stitched
 step utilization-engine scripts/utilization.tcl build/dfe_engine/results/ihp-sg13g2/dfe_engine/base/2_1_floorplan.odb
 step utilization-top scripts/utilization.tcl build/interlocka/results/ihp-sg13g2/interlocka/base/2_1_floorplan.odb
 
-echo "${#passed[@]} passed, ${#failed[@]} failed"
-if [ ${#failed[@]} -gt 0 ]; then
-  echo "failed steps: ${failed[*]}"
-  exit 1
-fi
+steps_summary
