@@ -144,6 +144,15 @@ Area is standard-cell area without macros. Overflow is from a global-route estim
      - 0
      - not reached
      - not reached
+   * - top-route-6
+     - ``interlocka``
+     - GDS, top-route-4's routing with the sizing ECO
+     - +0.576 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     - 0
+     - see its record
+     - not recorded
 
 The DRC column counts the router's markers where it names no deck.
 
@@ -421,5 +430,18 @@ The two hold misses are ``B_DIN[31]`` of the feedback coefficient SRAM in each e
 top-route-5
 ~~~~~~~~~~~
 
-A rerun of top-route-4's ECO that repaired slew and capacitance on placement estimates instead of the wire-load models found many more nets to buffer, and legalization then failed with every neighbour free, since the decap cells leave no room beyond the 20 um cleared around each new cell. The flow keeps top-route-4's ECO.
+A rerun of top-route-4's ECO that repaired slew and capacitance on placement estimates instead of the wire-load models found many more nets to buffer, and legalization then failed with every neighbour free, since the decap cells leave no room beyond the 20 um cleared around each new cell. The flow went back to top-route-4's ECO for the next run.
+
+top-route-6
+~~~~~~~~~~~
+
+top-route-6 reruns top-route-4's ECO from the same routed database with two changes.
+Before incremental routing starts, the ECO lists the pins over their slew or capacitance limit on the extracted wires and sizes their drivers up to drive 8, or puts a ``sg13g2_buf_8`` after a driver that has no stronger kind (20 drivers: 9 sized, 11 buffered).
+It holds the clock tree's cells when legalization must free the others, and it holds every cell but the new diodes while it repairs antennas.
+A first try of the ECO with only the sizing was stopped before sign-off to add the two holds.
+
+``signoff run signoff/interlocka.toml -D top_build=build/interlocka_r6 --record`` gave the same timing as top-route-4 (setup +0.576 ns, hold +0.039 ns), passed lvs, levels, equiv, rtl, clocks and the rest, and cut the electrical misses from 23 to 7 slew pins and from 13 to 8 capacitance pins at slow.
+The worst slew is still ``A_DIN[26]`` of the third packet buffer, since the added buffer stands at the driver and the 900 um wire stays, and ``scan_lockup_2_0/D`` at the end of 1 mm of wire from the reverse engine's ``scan_out[0]`` (review row 19).
+The two Metal2 shorts at the ``clk`` pad are still there, so they do not come from a moved trunk buffer; their cause is open.
+The own checks gave the figures of top-route-4: flat timing equal to flat-timing-routed, clock insertion up to 2.729 ns and skew 0.437 ns with hold buffers at 8.05%, all four chains shifted, and no unknown control output on the routed netlists.
 

@@ -127,11 +127,22 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# where the locked neighbours leave no room, legalization runs again with every cell free
+# where the locked neighbours leave no room, legalization runs again with every cell free but the clock
+# tree's, whose nets must keep their wires (a rerouted clk_core shorted to the clk pad in top-route-4)
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 if {[catch {detailed_placement} message]} {
-  puts "route_eco: legalization with locked neighbours failed ($message), every cell freed"
+  puts "route_eco: legalization with locked neighbours failed ($message), every cell but the clock tree's freed"
   foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    if {![drives_clock $inst]} {
+      $inst setPlacementStatus PLACED
+    }
   }
   detailed_placement
 }
@@ -207,7 +218,19 @@ while {[check_antennas -report_file $report] > 0 && $rounds < 3} {
     }
   }
   puts "route_eco: round $rounds, [expr {[llength $nets] / 2}] nets over the antenna rule, $removed fill and decap cells removed"
-  if {[catch {repair_antennas -ratio_margin 30} message]} {
+  # the diodes go into the cleared rows and nothing else moves
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set failed [catch {repair_antennas -ratio_margin 30} message]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
     puts "route_eco: antenna repair stopped ($message), the violations stay"
     break
   }
