@@ -15,17 +15,17 @@ dfe_engine,timed_endpoints,12584
 dfe_engine,wire_length_um,1.2729e+06
 interlocka,bench_cycles_per_symbol,270
 interlocka,bench_latency_us,2744.8
-interlocka,cell_area_um2,176142
+interlocka,cell_area_um2,176510
 interlocka,core_area_um2,7.36829e+06
 interlocka,die_area_um2,1.1813e+07
 interlocka,excepted_endpoints,644
 interlocka,exceptions,13
-interlocka,hold_slack_ns,0.039286
+interlocka,hold_slack_ns,0.039285
 interlocka,max_delays_ns,10
 interlocka,multicycles,6
 interlocka,period_ns,10
-interlocka,power_mw,75.3633
-interlocka,setup_slack_ns,0.576209
+interlocka,power_mw,75.3668
+interlocka,setup_slack_ns,0.576118
 interlocka,synth_cells,6038
 interlocka,timed_endpoints,7475
-interlocka,wire_length_um,1.07228e+06
+interlocka,wire_length_um,1.07334e+06

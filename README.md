@@ -7,7 +7,7 @@ The chip is built in IHP SG13G2 with OpenROAD-flow-scripts at 100 MHz, from the 
 ![Routed chip top, top-route-6](runs/top_routed.png)
 
 The engine `dfe_engine` is signed off: `signoff run signoff/dfe_engine.toml` passes all 28 checks on engine-route-3 (SIGNOFF PASS).
-The chip top `interlocka` is routed to GDS with seal ring, fill and decap cells (top-route-6) and passes 27 sign-off checks, setup and hold in both modes at every corner among them. Three stand in `signoff/pending`: slew and capacitance on 7 and 8 pins, two Metal2 shorts at the `clk` pad that appear after the route ECO, and the kit's density rules (Activ 33.1% against 35%, and metal under 25% in the windows over the engines).
+The chip top `interlocka` is routed to GDS with seal ring, fill and decap cells (top-route-6) and passes 27 sign-off checks, setup and hold in both modes at every corner among them (SIGNOFF OPEN). Three stand in `signoff/pending`: slew and capacitance on 7 and 8 pins, two Metal2 shorts at the `clk` pad that appear after the route ECO, and the kit's density rules (Activ 33.1% against 35%, and metal under 25% in the windows over the engines).
 The RTL is frozen at commit c10daaf. After freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
