@@ -443,5 +443,5 @@ A first try of the ECO with only the sizing was stopped before sign-off to add t
 ``signoff run signoff/interlocka.toml -D top_build=build/interlocka_r6 --record`` gave the same timing as top-route-4 (setup +0.576 ns, hold +0.039 ns), passed lvs, levels, equiv, rtl, clocks and the rest, and cut the electrical misses from 23 to 7 slew pins and from 13 to 8 capacitance pins at slow.
 The worst slew is still ``A_DIN[26]`` of the third packet buffer, since the added buffer stands at the driver and the 900 um wire stays, and ``scan_lockup_2_0/D`` at the end of 1 mm of wire from the reverse engine's ``scan_out[0]`` (review row 19).
 The two Metal2 shorts at the ``clk`` pad are still there, so they do not come from a moved trunk buffer; their cause is open.
-The own checks gave the figures of top-route-4: flat timing equal to flat-timing-routed, clock insertion up to 2.729 ns and skew 0.437 ns with hold buffers at 8.05%, all four chains shifted, and no unknown control output on the routed netlists.
+The own checks gave the figures of top-route-4: flat timing as in flat-timing-routed but for shift hold (+0.183 ns slow, +0.037 ns fast), clock insertion up to 2.729 ns and skew 0.437 ns with hold buffers at 8.05%, all four chains shifted, and no unknown control output on the routed netlists.
 

@@ -23,7 +23,7 @@ The RTL is frozen at commit c10daaf. After freeze an RTL change needs a reason f
 | engine setup and hold, every mode and corner | no violation | +0.845 ns and +0.065 ns | engine-route-3 |
 | top setup and hold, every mode and corner | no violation | +0.576 ns and +0.039 ns | top-route-6 |
 | top slew, capacitance and fanout | no violation | 7 pins over slew, 8 over capacitance (slow) | top-route-6 |
-| flat timing, both levels' netlists and SPEF | no violation | setup +0.576 ns; hold +0.100 ns slow, -0.012 ns fast (func, two SRAM pins inside the engines) | flat-timing-routed (top-route-4), the same on top-route-6 |
+| flat timing, both levels' netlists and SPEF | no violation | setup +0.576 ns; hold +0.100 ns slow, -0.012 ns fast (func, two SRAM pins inside the engines) | flat-timing-routed (top-route-4), the same in func on top-route-6 |
 | clock insertion, pad to any flop or SRAM clock pin, slow | at most 3.5 ns | top 2.73 ns, engine 1.72 ns | top-route-6 and engine-route-3, `scripts/clock_report.tcl` |
 | clock skew, every `clk` sink including SRAMs and both engines | at most 0.6 ns | 0.437 ns top, 0.185 ns engine | the same |
 | hold buffers | under 10% of cell area | 8.05% top, 0.28% engine | the same |
