@@ -87,9 +87,19 @@ if {[lindex $arguments 0] eq "-session"} {
       fail "$instance is not linked as the engine's netlist"
     }
   }
-  read_spef -path u_eng_fwd $spef(dfe_engine)
-  read_spef -path u_eng_rev $spef(dfe_engine)
-  read_spef $spef(interlocka)
+
+  # one flat SPEF, since a net across an engine pin read from two files keeps only the top's part
+  set flat_spef $build/flat_${corner}_$mode.spef
+  if {[catch {exec python3 $root/scripts/flat_spef.py --top $spef(interlocka) \
+        --block $spef(dfe_engine) u_eng_fwd u_eng_rev --output $flat_spef 2>@1} message]} {
+    fail "cannot merge the SPEF files: $message"
+  }
+  sta::redirect_string_begin
+  set read_error [catch {read_spef $flat_spef} read_result]
+  set text [sta::redirect_string_end]
+  if {$read_error || !$read_result || [regexp -line {^(Warning|Error)} $text]} {
+    fail "$flat_spef does not read cleanly: $read_result $text"
+  }
 
   # constraints of the mode
   set ::env(SIGNOFF_MODE) $mode

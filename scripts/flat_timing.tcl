@@ -105,9 +105,98 @@ foreach instance {u_eng_fwd u_eng_rev} {
     fail "$instance is not linked as the engine's netlist"
   }
 }
-read_spef -path u_eng_fwd [dict get $spef dfe_engine]
-read_spef -path u_eng_rev [dict get $spef dfe_engine]
-read_spef [dict get $spef interlocka]
+
+# one flat SPEF
+# Each net that crosses an engine pin must be one network under the top's net. Read separately, the top's
+# D_NET of such a net replaces the engine's part, and the engine's driver sees only the top wire or nothing.
+set flat_spef $build/flat_$corner.spef
+if {[catch {exec python3 $root/scripts/flat_spef.py --top [dict get $spef interlocka] \
+      --block [dict get $spef dfe_engine] u_eng_fwd u_eng_rev --output $flat_spef 2>@1} message]} {
+  fail "cannot merge the SPEF files: $message"
+}
+puts $message
+
+sta::redirect_string_begin
+set read_error [catch {read_spef $flat_spef} read_result]
+set text [sta::redirect_string_end]
+puts -nonewline $text
+if {$read_error || !$read_result || [regexp -line {^(Warning|Error)} $text]} {
+  fail "$flat_spef does not read cleanly: $read_result"
+}
+
+# annotation
+# A driver may lack parasitics only when its net has no wire by nature: an output that drives no pin (the
+# clock tree's dummy loads, unused SRAM outputs, an unloaded buffer), or a chip port together with the pad
+# pins of its IO cell and of the bond pad, which is a black box, because the port sits on the pad.
+proc wireless {name} {
+  if {[string first / $name] < 0} {
+    set pin [[sta::top_instance] find_pin $name]
+  } else {
+    set pin [get_pins -quiet $name]
+  }
+  if {$pin eq "" || $pin eq "NULL"} {
+    return ""
+  }
+  set others 0
+  set ports 0
+  set pads 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other eq $pin || [$other is_hierarchical]} {
+      continue
+    }
+    incr others
+    if {[$other is_top_level_port]} {
+      incr ports
+      continue
+    }
+    set cell [[$other instance] liberty_cell]
+    if {[$other port_name] eq "pad"
+        && ($cell eq "NULL" || [string match sg13g2_io_* [[$cell liberty_library] name]])} {
+      incr pads
+    }
+  }
+  $iterator finish
+  if {$others == 0} {
+    return "no load"
+  }
+  set self_pad [expr {[$pin is_top_level_port] || [$pin port_name] eq "pad"}]
+  if {$self_pad && $ports + $pads == $others && $ports + [$pin is_top_level_port] == 1} {
+    return pad
+  }
+  return ""
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  fail "cannot read the parasitic annotation from: $text"
+}
+set section ""
+set excused [dict create "no load" 0 pad 0]
+set missing {}
+foreach line [split $text \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partially]} {
+    set section [expr {$partially eq "" ? "none" : "partial"}]
+  } elseif {$section eq "none" && [regexp {^ (\S.*)$} $line -> driver]} {
+    set class [wireless $driver]
+    if {$class eq ""} {
+      lappend missing $driver
+    } else {
+      dict incr excused $class
+    }
+  }
+}
+puts "parasitics: $unannotated drivers without, [dict get $excused "no load"] with no load and\
+  [dict get $excused pad] on pad nets, $partial partially annotated"
+if {[llength $missing] > 0 || $partial > 0} {
+  puts $text
+  fail "[llength $missing] drivers lack parasitics and $partial are partially annotated\
+    (first: [lrange $missing 0 4])"
+}
 
 # constraints
 set ::env(SIGNOFF_MODE) $mode
