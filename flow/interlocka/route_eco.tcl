@@ -54,29 +54,33 @@ foreach line [split $checks "\n"] {
     set cell [get_cells -of_objects $driver]
     set inst [sta::sta_to_db_inst $cell]
     if {[[$inst getMaster] getType] eq "CORE" && ![$inst isDoNotTouch]} {
-      dict set weak [$inst getName] [list $inst $cell $net]
+      dict set weak [$inst getName] [list $inst $cell $net [sta::sta_to_db_pin $driver]]
+    } elseif {[[$inst getMaster] isBlock]} {
+      dict set weak [get_full_name $driver] [list $inst $cell $net [sta::sta_to_db_pin $driver]]
     }
   }
 }
 
-# timing and hold repair on the extracted wires as they are
+# timing and hold repair on each corner's copy of the extracted wires
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_$corner.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# the strongest cell of the same kind up to drive 8, since a larger input would load the stage before
+# The next drive up of the same kind, at most 8. The drivers are listed on wires 30% heavier than
+# extracted, so one step covers them, and the wider cells of a larger step found no room in the packet
+# buffer channels (top-route-9)
 proc stronger_cell {master_name} {
   if {![regexp {^(.*)_([0-9]+)$} $master_name -> stem drive]} {
     return ""
   }
   set best ""
-  set best_drive $drive
+  set best_drive 9
   foreach lib_cell [get_lib_cells -quiet ${stem}_*] {
     if {[regexp {_([0-9]+)$} [get_name $lib_cell] -> other] && [get_name $lib_cell] eq "${stem}_$other" \
-        && $other > $best_drive && $other <= 8} {
+        && $other > $drive && $other < $best_drive} {
       set best [get_name $lib_cell]
       set best_drive $other
     }
@@ -84,24 +88,59 @@ proc stronger_cell {master_name} {
   return $best
 }
 
+# A point on the way from a driver pin to the centre of its loads, at most reach um from the pin
+proc toward_loads {iterm net reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach other [$net getITerms] {
+    if {$other ne $iterm && [lindex [$other getAvgXY] 0]} {
+      lassign [$other getAvgXY] found other_x other_y
+      set sum_x [expr {$sum_x + $other_x}]
+      set sum_y [expr {$sum_y + $other_y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  set dx [expr {$sum_x / $count - $x}]
+  set dy [expr {$sum_y / $count - $y}]
+  set length [expr {hypot($dx, $dy)}]
+  set step [expr {$length > $reach * $dbu ? $reach * $dbu / $length : 0.5}]
+  return [list [expr {($x + $step * $dx) / $dbu}] [expr {($y + $step * $dy) / $dbu}]]
+}
+
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 set sized 0
 set buffered 0
 foreach item [dict values $weak] {
-  lassign $item inst cell net
-  set stronger [stronger_cell [[$inst getMaster] getName]]
+  lassign $item inst cell net iterm
+  set master_name [[$inst getMaster] getName]
+  set stronger ""
+  if {![[$inst getMaster] isBlock]} {
+    set stronger [stronger_cell $master_name]
+  }
   if {$stronger ne ""} {
     replace_cell $cell $stronger
     incr sized
-  } else {
-    # a driver with no stronger kind gets a sg13g2_buf_8 beside it for the whole net
-    lassign [$inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    incr buffered
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_drive_$buffered -net_name eco_drive_net_$buffered
+    continue
   }
+
+  # a cell with no stronger kind gets a sg13g2_buf_8 beside it, and an SRAM pin one just outside its halo
+  if {[[$inst getMaster] isBlock]} {
+    set location [toward_loads $iterm [$iterm getNet] [expr {$::env(SRAM_HALO) + 5}]]
+  } else {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  incr buffered
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location $location \
+    -buffer_name eco_drive_$buffered -net_name eco_drive_net_$buffered
 }
 puts "route_eco: [dict size $weak] drivers of pins over their slew or capacitance limit, $sized sized up, $buffered buffered"
 repair_design_helper
@@ -111,10 +150,12 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # other decap cells stay, since decap cells placed after routing break M1.b beside the router's Metal1
 set reach [expr {20 * [$block getDbUnitsPerMicron]}]
 set new_boxes {}
+set placed_at [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
     lassign [$inst getLocation] x y
+    dict set placed_at $name [list $x $y]
     lappend new_boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
   }
 }
@@ -136,6 +177,121 @@ foreach inst [$block getInsts] {
 }
 puts "route_eco: [llength $new_boxes] new or resized cells, $removed fill and decap cells removed beside them"
 
+# A cell sized up in a full row pushes its neighbours along the row into the gaps that the fill left, since
+# the packet buffer channels have no free site for a wider register and legalization there evicted one
+# register 579 um (top-route-9). Clock tree, trunk and held cells are never pushed.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc pushable {inst} {
+  expr {[$inst getPlacementStatus] eq "PLACED" && ![$inst isDoNotTouch] && ![drives_clock $inst]
+    && [[$inst getMaster] getType] ne "BLOCK"}
+}
+proc row_at {block x y} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
+      return $box
+    }
+  }
+  return ""
+}
+# cells of one row in x order, by their left edge
+proc row_cells {y x0 x1} {
+  set found {}
+  foreach inst [dict get $::row_index $y] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+      lappend found [list [$box xMin] $inst]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+# shift the cells right of (or left of) the grown cell until the overlap is absorbed by a gap
+proc push_row {block inst side} {
+  set box [$inst getBBox]
+  set row [row_at $block [$box xMin] [$box yMin]]
+  if {$row eq ""} {
+    return 0
+  }
+  set reach 60000
+  set cells [row_cells [$box yMin] [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+  set moves {}
+  if {$side eq "right"} {
+    set edge [$box xMax]
+    foreach other [lrange $cells [expr {[lsearch -exact $cells $inst] + 1}] end] {
+      set other_box [$other getBBox]
+      if {[$other_box xMin] >= $edge} {
+        break
+      }
+      if {![pushable $other] || $edge + [$other_box getDX] > [$row xMax]} {
+        return 0
+      }
+      lappend moves $other $edge
+      set edge [expr {$edge + [$other_box getDX]}]
+    }
+    if {$edge > [$row xMax] || $edge > [$box xMax] + $reach / 2} {
+      return 0
+    }
+  } else {
+    # the grown cell itself moves left by its overlap, and its left neighbours after it
+    set index [lsearch -exact $cells $inst]
+    set right_limit [$row xMax]
+    if {$index + 1 < [llength $cells]} {
+      set right_limit [[[lindex $cells [expr {$index + 1}]] getBBox] xMin]
+    }
+    set overlap [expr {[$box xMax] - $right_limit}]
+    if {$overlap <= 0} {
+      return 1
+    }
+    set edge [expr {[$box xMin] - $overlap}]
+    lappend moves $inst $edge
+    foreach other [lreverse [lrange $cells 0 [expr {$index - 1}]]] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] <= $edge} {
+        break
+      }
+      if {![pushable $other]} {
+        return 0
+      }
+      set edge [expr {$edge - [$other_box getDX]}]
+      lappend moves $other $edge
+    }
+    if {$edge < [$row xMin] || $edge < [$box xMin] - $reach / 2} {
+      return 0
+    }
+  }
+  foreach {other x} $moves {
+    $other setLocation $x [[$other getBBox] yMin]
+  }
+  return 1
+}
+set ::row_index [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    dict lappend ::row_index [[$inst getBBox] yMin] $inst
+  }
+}
+set pushed 0
+set unpushed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[push_row $block $inst right] || [push_row $block $inst left]} {
+    incr pushed
+  } else {
+    lappend unpushed $name
+  }
+}
+puts "route_eco: $pushed resized cells made room in their rows, [llength $unpushed] left to legalization ($unpushed)"
+
 # only new and resized cells move, so that routed clock nets stay as they are (a moved engine clock buffer
 # reopened the trunk net, whose reroute left an open)
 set locked {}
@@ -146,18 +302,36 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# where the locked neighbours leave no room, legalization runs again with every cell free but the clock
-# tree's, whose nets must keep their wires (a rerouted clk_core shorted to the clk pad in top-route-4)
-proc drives_clock {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return 1
+# Where the locked neighbours leave no room, the cells around the new and resized ones are freed in widening
+# rings. Freeing every cell at once (top-route-9) let legalization push registers up to 579 um from their
+# SRAM pins. Clock tree cells stay, since their nets must keep their wires (a rerouted clk_core shorted to
+# the clk pad in top-route-4)
+set legalized [expr {![catch {detailed_placement} message]}]
+foreach ring {10 30 80} {
+  if {$legalized} {
+    break
+  }
+  set reach [expr {$ring * [$block getDbUnitsPerMicron]}]
+  set freed 0
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] ne "LOCKED" || [drives_clock $inst] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $new_boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
+        $inst setPlacementStatus PLACED
+        incr freed
+        break
+      }
     }
   }
-  return 0
+  puts "route_eco: legalization failed ($message), $freed cells within $ring um of the cleared areas freed"
+  set legalized [expr {![catch {detailed_placement} message]}]
 }
-if {[catch {detailed_placement} message]} {
-  puts "route_eco: legalization with locked neighbours failed ($message), every cell but the clock tree's freed"
+if {!$legalized} {
+  puts "route_eco: legalization failed ($message), every cell but the clock tree's freed"
   foreach inst $locked {
     if {![drives_clock $inst] && ![$inst isDoNotTouch]} {
       $inst setPlacementStatus PLACED
@@ -168,6 +342,23 @@ if {[catch {detailed_placement} message]} {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# displacement of the new and resized cells
+set farthest 0.0
+set farthest_name ""
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_at $name]} {
+    lassign [dict get $placed_at $name] x y
+    lassign [$inst getLocation] new_x new_y
+    set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}]
+    if {$moved > $farthest} {
+      set farthest $moved
+      set farthest_name $name
+    }
+  }
+}
+puts "route_eco: new and resized cells moved up to [format %.1f $farthest] um in legalization ($farthest_name)"
 
 # wires of every net on a new, moved or resized cell are rebuilt
 set touched [dict create]
