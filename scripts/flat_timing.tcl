@@ -221,7 +221,7 @@ if {$estimated} {
 }
 
 # slack; hold must keep 20 ps, because the top's hold repair reads the engine's views, which differ from
-# flat timing by about 16 ps (top-route-8)
+# flat timing on the paths out of the engines
 set floor [dict create setup 0.0 hold 0.020]
 set failures 0
 foreach check {setup hold} {
@@ -249,6 +249,48 @@ foreach check {setup hold} {
     puts "FAIL $check slack $wns ns, under [dict get $floor $check] ns"
     report_checks -path_delay $path_kind -group_path_count 3 -format end
   }
+}
+
+# Hold from the engines into the top, against the top's sign-off on the engine's views: the top's hold
+# repair reads the views, so its margin must cover the difference
+set top_facts $root/build/signoff/interlocka/timing/$mode/$signoff_corner/sta.tsv
+if {!$estimated && [file readable $top_facts]} {
+  set handle [open $top_facts]
+  set compared 0
+  set largest ""
+  set worst ""
+  foreach line [split [read $handle] \n] {
+    set fields [split $line \t]
+    if {[lrange $fields 0 2] ne {slack min hold} || ![regexp {^u_eng_(fwd|rev)/} [lindex $fields 6]]} {
+      continue
+    }
+    lassign [lrange $fields 4 5] view_slack endpoint
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} {
+      fail "no pin $endpoint of $top_facts in the flat netlist"
+    }
+    set flat_slack [get_property $pin slack_min]
+    if {![string is double -strict $flat_slack]} {
+      fail "no hold slack at $endpoint"
+    }
+    set difference [expr {$view_slack - $flat_slack}]
+    if {$largest eq "" || $difference > [lindex $largest 0]} {
+      set largest [list $difference $endpoint]
+    }
+    if {$worst eq "" || $flat_slack < [lindex $worst 0]} {
+      set worst [list $flat_slack $endpoint]
+    }
+    incr compared
+  }
+  close $handle
+  if {$compared == 0} {
+    fail "no hold path from an engine in $top_facts"
+  }
+  puts "FIGURE flat_boundary_hold_wns_${mode}_${corner}_ns [format %.3f [lindex $worst 0]] ([lindex $worst 1])"
+  puts "FIGURE flat_boundary_hold_view_excess_${mode}_${corner}_ns [format %.3f [lindex $largest 0]]\
+    ([lindex $largest 1], $compared endpoints)"
+} else {
+  puts "note: no comparison with the top's sign-off, which has not written $top_facts"
 }
 
 puts "clocks $clocking, [expr {$estimated ? "estimated" : "extracted"}] wires"
