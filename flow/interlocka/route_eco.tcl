@@ -143,7 +143,16 @@ foreach item [dict values $weak] {
     -buffer_name eco_drive_$buffered -net_name eco_drive_net_$buffered
 }
 puts "route_eco: [dict size $weak] drivers of pins over their slew or capacitance limit, $sized sized up, $buffered buffered"
-repair_design_helper
+
+# No repair_design here: on the nets it edits it finds no parasitics and falls back on wire-load models, and
+# one of its buffers drove 307 fF against 300 in sign-off (trial of this ECO on top-route-9's routing).
+# The SRAM inputs get 0.03 ns more hold margin than the rest, since sign-off read 0.04 ns less than this
+# repair at u_soft_buffer.u_sram_fwd A_DIN[23] at fast, where the SRAM's hold time follows the input slew.
+set sram_clock_pins [get_pins -quiet *u_macro/A_CLK]
+if {[llength $sram_clock_pins] != 6} {
+  error "route_eco: expected the 6 SRAM clock pins, found [llength $sram_clock_pins]"
+}
+set_clock_uncertainty -hold 0.08 $sram_clock_pins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Room for the new and resized cells: fill and decap cells within 20 um of each are removed, and the
