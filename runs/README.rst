@@ -677,11 +677,11 @@ The top took three trials on engine-route-6's views before the release run.
    SIGNOFF FAIL interlocka (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
    == flat-timing: FAIL   FAIL hold slack -0.124 ns, under 0.020 ns (func and shift at fast)
    == clock-top: FAIL     FAIL core skew: 1.654 ns over 0.6 ns (slow and fast)
-
-The clock report counted the ``busy`` status register as a core flop: the far-register step gave it a local buffer fed from ``clk_trunk_3``, ahead of the tap, which the report did not recognize as tap clocking. Run again with that recognized, on the same databases, it read 0.638 ns of core skew at slow (missed) and 0.416 ns at fast (passed).
    18 passed, 4 failed
 
-The top's electrical failure is one SRAM output, ``u_pkt_buffer.u_sram_0.u_macro/A_DOUT[48]``, at 121.4 fF against 64 fF at slow. It now stands in ``signoff/pending``. ``signoff run signoff/interlocka.toml --record --out build/signoff/interlocka.open`` was started on the same build with that row, and had passed every group it had finished but electrical when this record was written, with drc still running, so its verdict is not recorded. ``signoff run signoff/dfe_engine.toml --release --out build/signoff/dfe_engine.release`` was run on the engine; the top's ``--release`` was not run, since an open item fails it.
+The clock report counted the ``busy`` status register as a core flop: the far-register step gave it a local buffer fed from ``clk_trunk_3``, ahead of the tap, which the report did not recognize as tap clocking. Run again with that recognized, on the same databases, it read 0.638 ns of core skew at slow (missed) and 0.416 ns at fast (passed).
+
+The top's electrical failure is one SRAM output, ``u_pkt_buffer.u_sram_0.u_macro/A_DOUT[48]``, at 121.4 fF against 64 fF at slow. It now stands in ``signoff/pending``. ``signoff run signoff/interlocka.toml --record --out build/signoff/interlocka.open`` on the same build with that row ended ``SIGNOFF OPEN interlocka (not signed off): 29 passed; open: electrical``, with the same figures. ``signoff run signoff/dfe_engine.toml --release --out build/signoff/dfe_engine.release`` was run on the engine; the top's ``--release`` was not run, since an open item fails it.
 
 .. list-table::
    :header-rows: 1
@@ -736,3 +736,44 @@ The idle figures are sign-off's power over the window with ``signoff/*_idle.toml
 The four-state check read no unknown control output in 14,332 edges on RTL and on the routed netlists, scan shift passed every chain, both floorplan checks passed, and the board timing figures, the pin list and the hand-off views were built from the same databases.
 
 Left open: the SRAM output over its capacitance limit (pending), the flat hold miss at fast on the engine's request outputs, whose capture registers in the top are clocked 0.4 ns after the engine's flops at fast, and the top's core skew of 0.638 ns at slow, where the packet buffers' upper read data registers arrive last at 2.89 to 3.02 ns. Both misses appeared only after routing: at the clock tree stage of top-trial-11c the root-clock registers read 2.30 to 2.71 ns. Their cause was not found in this release. The engine's output hold margin of 0.1 ns, meant to cover the 16 ps between the views and flat timing, is far smaller than this skew.
+
+Release 1.1, second release run: engine-route-7 and top-route-10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three items left open by top-route-9 came down to two causes.
+
+The SRAM output and most of the skew miss came from the route ECO's legalization. The ECO had sized ``u_sram_0`` ``read_data[3]`` and ``read_data[11]`` up in the band between the lower packet buffers, where the rows hold no free site, legalization with the other cells held failed (``DPL-0034`` on those two registers), and the fallback freed every cell. That moved ``read_data[48]`` 579 um from its SRAM pin (121 fF on ``A_DOUT[48]``) and onto the end of its clock leaf (3.023 ns, the latest register of the tree), ``read_data[8]`` 225 um and ``read_data[59]`` 93 um. At the clock tree stage and in ``5_route.odb`` those registers sat beside their pins.
+
+The flat hold miss was the check's own. Read as three SPEF files, a net across an engine pin kept only one part, and 742 drivers had no parasitics: ``u_eng_rev/output2385``, which drives ``pb_req`` to the top's ``rev_req_q``, saw 4 fF where the merged wire holds 182 fF, so its delay read 0.048 ns for 0.258 ns. ``scripts/flat_spef.py`` now merges the files, and the check fails on any driver without parasitics. On top-route-9 the path then reads +0.357 ns at fast, and the worst flat hold at fast is +0.009 ns, inside the top at ``u_pkt_buffer.u_sram_1`` ``A_DIN[14]``, the same as sign-off's. Over the 100 endpoints fed from the engines, the engine's views read up to 0.065 ns more hold than flat timing (``fwd_addr_q[6]``), and the worst of them has +0.280 ns.
+
+The route ECO was tried five times on a copy of top-route-9's routed database (top-eco-trial-1 to 5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Largest move in legalization
+     - Result
+   * - top-eco-trial-1
+     - registers buffered instead of sized, cells freed in rings of 10, 30 and 80 um
+     - 540.6 um (a new ``sg13g2_buf_8``)
+     - stopped after legalization: the buffers landed in the SRAM blockages
+   * - top-eco-trial-2
+     - the next drive up instead of the strongest, the rings
+     - 579.3 um (``read_data[48]`` again, freed by the 10 um ring)
+     - stopped after legalization
+   * - top-eco-trial-3
+     - resized cells push their row neighbours into the cleared gaps
+     - 222.4 um (a ``repair_design`` buffer)
+     - routed clean, not signed off
+   * - top-eco-trial-4
+     - trial 3 with each corner's wires for hold (1.12 and 0.88 of the rules)
+     - 255.3 um (a ``repair_design`` buffer)
+     - skew 0.561 ns at slow; sign-off electrical failed on ``load_slew5801`` at 306.8 fF against 300, hold +0.012 ns at ``u_soft_buffer.u_sram_fwd`` ``A_DIN[23]``
+   * - top-eco-trial-5
+     - trial 4 without ``repair_design``, 0.03 ns more hold margin at the SRAM inputs
+     - 165.9 um (a hold buffer)
+     - sign-off timing and electrical passed, setup +1.026 ns, hold +0.011 ns at the same pin; skew 0.577 ns, insertion 2.963 ns, hold buffers 9.12%
+
+In trial 5 the ECO saw 0.083 ns at ``A_DIN[23]``, and sign-off +0.011 ns: a hold buffer on the other branch of ``fwd_wdata_q[23]``'s output net cut that net from 67 to 37 fF, and the ECO times a net that it edits on wire-load models. Trial 5 is the release run's ECO.

@@ -320,18 +320,13 @@ def write(top, blocks, segments, path):
         body.write(f"\n*D_NET {writer.name(name)} {':'.join(f'{part:.7g}' for part in total)}\n*CONN\n")
         for conns, _, _ in pieces:
             body.writelines(line + "\n" for line in conns)
-        body.write("*CAP\n")
-        count = 0
-        for _, caps, _ in pieces:
-            for line in caps:
-                count += 1
-                body.write(f"{count} {line}\n")
-        body.write("*RES\n")
-        count = 0
-        for _, _, resistors in pieces:
-            for line in resistors:
-                count += 1
-                body.write(f"{count} {line}\n")
+        for title, column in (("*CAP", 1), ("*RES", 2)):
+            body.write(title + "\n")
+            count = 0
+            for piece in pieces:
+                for line in piece[column]:
+                    count += 1
+                    body.write(f"{count} {line}\n")
         body.write("*END\n")
 
     boundary = {part.instance for part in blocks}
