@@ -227,13 +227,40 @@ Area is standard-cell area without macros. Overflow is from a global-route estim
      - not recorded
    * - top-route-9
      - ``interlocka``
-     - GDS, release 1.1 ``make signoff``
+     - GDS, first release 1.1 ``make signoff``
      - +0.970 (sign-off)
      - 0
      - +0.009 (sign-off)
      - 0
      - 0 (sign-off)
      - 179,716
+   * - top-eco-trial-5
+     - ``interlocka``
+     - top-route-9's routing with the new route ECO (``/var/cache`` copy, not kept)
+     - +1.026 (sign-off)
+     - 0
+     - +0.011 (sign-off)
+     - 0
+     - not run
+     - not recorded
+   * - engine-route-7
+     - ``dfe_engine``
+     - GDS, release 1.1 ``make signoff`` at bdc1389
+     - +0.394 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 499,971
+   * - top-route-10
+     - ``interlocka``
+     - GDS, release 1.1 ``make signoff`` at bdc1389
+     - +1.026 (sign-off)
+     - 0
+     - +0.011 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 179,669
 
 The DRC column counts the router's markers where it names no deck.
 
@@ -656,8 +683,8 @@ The route ECO of the top sized 8 drivers and buffered 5, and ``decap.tcl`` repla
 
 Left open: the flat hold margin of +0.002 ns at fast is thin. Sign-off's own hold on the top, which reads the engine's Liberty view, is +0.018 ns.
 
-Release 1.1: engine-route-6 and top-route-9
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.1, first release run: engine-route-6 and top-route-9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 adds clock gates by register group and a gate on each engine's clock (Interlocka-DFE specification, Clock gating). On RTL the locked testbench passed unchanged with 270 cycles per symbol and 2,744.8 us of latency, and ``scripts/clock_gate_check.sh`` found every output byte in the same cycle with every gate held open. In the workload each engine's gate passed 62.0% of the edges, the ring word gates 2.0%, ``fb_line``'s 0.2% and the accumulator's 29.6%.
 
@@ -777,3 +804,70 @@ The route ECO was tried five times on a copy of top-route-9's routed database (t
      - sign-off timing and electrical passed, setup +1.026 ns, hold +0.011 ns at the same pin; skew 0.577 ns, insertion 2.963 ns, hold buffers 9.12%
 
 In trial 5 the ECO saw 0.083 ns at ``A_DIN[23]``, and sign-off +0.011 ns: a hold buffer on the other branch of ``fwd_wdata_q[23]``'s output net cut that net from 67 to 37 fF, and the ECO times a net that it edits on wire-load models. Trial 5 is the release run's ECO.
+
+``RUN=top-route-10 make signoff`` then ran once at commit bdc1389 in a fresh clone with ``build`` a link to an empty folder, and took 2 hours 6 minutes. The engine's layout came out the same as engine-route-6 in every sign-off figure, and the top's route ECO gave the same cells and moves as top-eco-trial-5, with 0.011345 ns of hold at the same pin in both. 21 of its 22 steps passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS dfe_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS interlocka: 30 passed; not applicable: frozen, rebuilt, faults, record
+   == flat-timing: FAIL   FAIL hold slack 0.011 ns, under 0.020 ns (func at fast)
+   21 passed, 1 failed
+
+``signoff run signoff/dfe_engine.toml --release --out build/signoff/dfe_engine.release`` on the same build ended ``SIGNOFF PASS dfe_engine: 30 passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-9 / engine-route-6
+     - top-route-10 / engine-route-7
+   * - power, chip; engine (typical, workload)
+     - 42.19 mW; 13.98 mW
+     - 42.17 mW; 13.98 mW
+   * - chip power: clock, sequential, combinational, macro, pad
+     - 4.76, 2.52, 0.68, 31.07, 3.16 mW
+     - 4.74, 2.52, 0.67, 31.07, 3.16 mW
+   * - idle window, 10 to 100 us: chip; engine
+     - 10.33 mW; 0.007 mW
+     - 10.31 mW; 0.007 mW
+   * - top setup, hold (sign-off)
+     - +0.970, +0.009 ns
+     - +1.026, +0.011 ns
+   * - top electrical (sign-off)
+     - ``A_DOUT[48]`` at 121 fF against 64 fF
+     - passed
+   * - flat hold at fast, ``func``; ``shift``
+     - -0.124 ns (three SPEF files); +0.009 ns (merged, run again)
+     - +0.011 ns; +0.069 ns
+   * - flat hold at slow, ``func``; flat setup
+     - +0.044 ns (three SPEF files); +0.394 ns
+     - +0.351 ns; +0.394 ns
+   * - flat hold on paths out of the engines, fast; views' excess
+     - +0.280 ns; 0.065 ns (merged, run again)
+     - +0.279 ns; 0.065 ns
+   * - top clock insertion, core skew, hold buffers (slow)
+     - 3.023 ns, 0.638 ns, 8.90%
+     - 2.963 ns, 0.577 ns, 9.12%
+   * - top core skew at fast
+     - 0.416 ns
+     - 0.378 ns
+   * - worst gate enable in the top, setup and hold, slow; fast
+     - +5.106 / +1.142 ns; +7.698 / +0.380 ns
+     - +5.098 / +1.124 ns; +7.694 / +0.367 ns
+   * - engine alone: insertion, skew, hold buffers; gate enables slow; fast
+     - 1.738 ns, 0.250 ns, 1.86%; +4.508 / +1.159 ns; +7.568 / +0.463 ns
+     - the same
+   * - scan chains; four-state check
+     - 1,432 in each; 1,132, 1,132; 0 unknown in 14,332 edges
+     - the same
+   * - mutants, top; engine
+     - 27 of 30, 20 of 20; 29 of 30, 14 of 20
+     - the same
+   * - top cell area; utilization at the first floorplan, engine and top
+     - 179,716 um2; 52.99%, 53.25%
+     - 179,669 um2; 52.99%, 53.25%
+
+The clock report's root-clock registers now read 2.441 to 2.963 ns at slow, and the latest are again the packet buffers' upper read data registers on their own leaves, no longer a displaced one. Both floorplan checks passed, scan shift passed every chain, and the board timing figures, the pin list and the hand-off views were built from the same databases.
+
+Left open: the flat hold floor at ``u_soft_buffer.u_sram_fwd`` ``A_DIN[23]`` (+0.011 ns against +0.020 ns). The route ECO saw 0.083 ns there, because a hold buffer on the other branch of ``fwd_wdata_q[23]``'s output net cut that net from 67 to 37 fF while the ECO timed the edited net on wire-load models. Not tried: a second extraction and hold repair after the ECO's routing.

@@ -4,40 +4,41 @@ Interlocka-DFE is a four-channel bidirectional soft-combining decision-feedback 
 It stores each QPSK packet of up to 1,024 symbols from four hydrophone channels, equalizes it forward and time-reversed in two identical engines (32 T/2 feedforward taps a channel, 96 feedback taps, LMS adaptation and a second-order phase tracker), scales each direction's LLRs by its running error power, merges the directions by reliability and sends two soft bits per data symbol.
 The chip is built in IHP SG13G2 with OpenROAD-flow-scripts at 100 MHz, from the chip top `interlocka` with its pad ring and the hardened partition `dfe_engine`, which is placed twice.
 
-![Routed chip top, top-route-9](runs/top_routed.png)
+![Routed chip top, top-route-10](runs/top_routed.png)
 
 ## Releases
 
 Release 1.1 adds clock gating: 18 gates by register group in each engine, a gate on each engine's clock that stops it while it holds no packet, and 9 gates on the top's own groups and idle units (Interlocka-DFE specification, Clock gating). Function, cycles per symbol and latency are those of release 1.0, and the locked testbench passes unchanged.
-Release 1.1 is built at commit 3108eda by `RUN=top-route-9 make signoff` in a fresh clone (engine-route-6, top-route-9), which kept the engine and the top's stages up to placement from a first invocation at 61db000 whose inputs to them were the same, and it is **not fully signed off**. The engine passed sign-off and `--release`. The top passed every sign-off check but electrical, on one SRAM output pin over its capacitance limit, and two of the project's own targets were missed: flat hold at fast (-0.124 ns against at least +0.020 ns) and the top's clock skew at slow (0.638 ns against 0.6 ns). Both power targets are met, at 42.19 mW for the chip and 13.98 mW for an engine. The run record in `runs/README.rst` gives the trials, the causes found so far and what was not checked.
+Release 1.1 is built and signed off at commit bdc1389 by one `RUN=top-route-10 make signoff` in a fresh clone with `build` a link to an empty folder (engine-route-7, top-route-10). Both levels passed sign-off, and the engine passed `--release`. Of the run's 22 steps 21 passed. Flat timing missed its own hold floor at fast in `func` by 9 ps, on an SRAM input inside the top (+0.011 ns against at least +0.020 ns), which sign-off also reads as the top's worst hold. Both power targets are met, at 42.17 mW for the chip and 13.98 mW for an engine. The run record in `runs/README.rst` gives the trials, the causes and what was not checked.
+An earlier release run at commit 3108eda (engine-route-6, top-route-9) is kept in the run record. It failed the top's electrical check and two own targets, and its causes are fixed in the route ECO and in the flat timing check.
 
 Release 1.0 has no clock gate. Its layouts were built at commit a9def9f, signed off at 4dd93ae and recorded at ce6b476 (engine-route-5, top-route-8), and a checkout of ce6b476 rebuilds it with `make signoff`. Its figures stand beside release 1.1's in the table.
 
 ## Targets and results
 
-Release 1.1's figures come from the release run (engine-route-6, top-route-9), release 1.0's from its own (engine-route-5, top-route-8).
+Release 1.1's figures come from the release run (engine-route-7, top-route-10), release 1.0's from its own (engine-route-5, top-route-8).
 
 | Target | Limit | Release 1.1 | Release 1.0 | Run and check |
 |---|---|---|---|---|
-| chip power on the workload, typical | at most 56.0 mW (release 1.1 goal) | 42.19 mW | 75.3 mW | sign-off power and goal |
+| chip power on the workload, typical | at most 56.0 mW (release 1.1 goal) | 42.17 mW | 75.3 mW | sign-off power and goal |
 | engine power on the workload, typical | at most 21.5 mW (release 1.1 goal) | 13.98 mW | 28.7 mW | sign-off power and goal |
-| chip power over the idle window, 10 to 100 us of the workload | none set | 10.33 mW, engine 0.007 mW | 61.3 mW, engine 23.0 mW | `signoff/*_idle.toml`, `scripts/idle_power.py` |
+| chip power over the idle window, 10 to 100 us of the workload | none set | 10.31 mW, engine 0.007 mW | 61.3 mW, engine 23.0 mW | `signoff/*_idle.toml`, `scripts/idle_power.py` |
 | cycles per symbol, 64-symbol workload, at the ports | at most 560 | 270 | 270 | sign-off bench and goal |
 | latency, 1,024 symbols, last byte to first output byte | at most 5,800 us | 2,744.8 us | 2,744.8 us | sign-off bench and goal |
 | decision loop | at most 6 cycles | 5 cycles in both engines | 5 cycles | `scripts/decision_loop.sh` (CI) |
 | die area, engine | at most 1,229,000 um2 | 1,228,590 um2 | 1,228,590 um2 | sign-off goal |
 | die area, top | at most 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | sign-off goal |
 | utilization at the first floorplan | 53% | engine 52.99%, top 53.25% | 53.15%, 53.25% | `scripts/utilization.tcl` |
-| sign-off, every check | SIGNOFF PASS | engine PASS (29 checks, and 30 with `--release`); top 29 passed, electrical failed on one SRAM output pin, which `signoff/pending` lists | PASS (29, 30 checks) | `signoff run`, with `--release` |
+| sign-off, every check | SIGNOFF PASS | engine PASS (29 checks, and 30 with `--release`); top PASS (30 checks) | PASS (29, 30 checks) | `signoff run`, with `--release` |
 | engine setup and hold, every mode and corner | no violation | +0.394 ns, +0.114 ns | +0.806 ns, +0.125 ns | sign-off slack |
-| top setup and hold, every mode and corner | no violation | +0.970 ns, +0.009 ns | +1.346 ns, +0.018 ns | sign-off slack |
-| worst clock gate enable, setup and hold | no violation | engine +4.508 / +1.159 ns slow, +7.568 / +0.463 ns fast; top +5.106 / +1.142 ns slow, +7.698 / +0.380 ns fast | no gate | `scripts/clock_report.tcl` at slow and fast; sign-off slack covers both modes |
-| slew, capacitance and fanout | no violation | engine none; top one SRAM output (`u_pkt_buffer.u_sram_0` `A_DOUT[48]`) at 121 fF against 64 fF, **missed** | none | sign-off electrical |
+| top setup and hold, every mode and corner | no violation | +1.026 ns, +0.011 ns | +1.346 ns, +0.018 ns | sign-off slack |
+| worst clock gate enable, setup and hold | no violation | engine +4.508 / +1.159 ns slow, +7.568 / +0.463 ns fast; top +5.098 / +1.124 ns slow, +7.694 / +0.367 ns fast | no gate | `scripts/clock_report.tcl` at slow and fast; sign-off slack covers both modes |
+| slew, capacitance and fanout | no violation | none at either level | none | sign-off electrical |
 | DRC (with density at the top), LVS | no violation | clean at both levels | clean | sign-off drc and lvs |
-| flat timing, both levels' netlists and SPEF | setup 0, hold at least +0.020 ns | setup +0.394 ns; hold +0.044 ns slow, **-0.124 ns at fast** in `func` and `shift` (`u_eng_rev` `pb_req` to the top's `rev_req_q`), **missed** | setup +0.806 ns, hold +0.002 ns at fast | `scripts/flat_timing.tcl` |
-| clock insertion, pad to any flop or SRAM clock pin, slow | at most 3.5 ns | top 3.023 ns, engine alone 1.738 ns | 2.887 ns, 1.714 ns | `scripts/clock_report.tcl` |
-| clock skew, every `clk` sink including SRAMs and both engines | at most 0.6 ns | top **0.638 ns at slow**, missed (0.416 ns at fast), engine 0.251 ns | 0.545 ns, 0.181 ns | the same |
-| hold buffers | under 10% of cell area | top 8.90%, engine 1.86% | 8.11%, 0.45% | the same |
+| flat timing, both levels' netlists and SPEF | setup 0, hold at least +0.020 ns | setup +0.394 ns; hold +0.351 ns slow, +0.069 ns fast in `shift`, **+0.011 ns fast in `func`** (`u_soft_buffer.u_sram_fwd` `A_DIN[23]`), **missed**; paths out of the engines +0.279 ns at fast | setup +0.806 ns, hold +0.002 ns at fast | `scripts/flat_timing.tcl` |
+| clock insertion, pad to any flop or SRAM clock pin, slow | at most 3.5 ns | top 2.963 ns, engine alone 1.738 ns | 2.887 ns, 1.714 ns | `scripts/clock_report.tcl` |
+| clock skew, every `clk` sink including SRAMs and both engines | at most 0.6 ns | top 0.577 ns at slow (0.378 ns at fast), engine 0.250 ns | 0.545 ns, 0.181 ns | the same |
+| hold buffers | under 10% of cell area | top 9.12%, engine 1.86% | 8.11%, 0.45% | the same |
 | `smp_clk` insertion from the pin, slow | at most 1.5 ns | 1.402 ns | 1.391 ns | the same |
 | static IR drop | top 2%, engine 1% | pass | pass | sign-off ir |
 | scan shift through every chain | every chain | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | 1,432, 1,431, 1,431, 1,431; 1,132, 1,131 | `scripts/scan_shift/run.sh` |
@@ -54,14 +55,14 @@ Sign-off's breakdown on the locked workload (1,107.8 us) at typical, in mW. The 
 
 | Part | Chip 1.0 | Chip 1.1 | Engine 1.0 | Engine 1.1 |
 |---|---|---|---|---|
-| clock | 6.74 | 4.76 | 13.08 | 5.29 |
+| clock | 6.74 | 4.74 | 13.08 | 5.29 |
 | sequential | 4.26 | 2.52 | 9.01 | 3.36 |
-| combinational | 0.64 | 0.68 | 3.29 | 3.23 |
+| combinational | 0.64 | 0.67 | 3.29 | 3.23 |
 | macro | 60.49 | 31.07 | 3.32 | 2.10 |
 | pad | 3.16 | 3.16 | 0 | 0 |
-| total | 75.30 | 42.19 | 28.69 | 13.98 |
+| total | 75.30 | 42.17 | 28.69 | 13.98 |
 
-Over the idle window (10 to 100 us of the workload, inside the first packet's receive phase, with neither engine holding a packet) the chip drew 10.33 mW in release 1.1 and 61.3 mW in release 1.0, and each engine 0.007 mW against 23.0 mW, where release 1.0's engines still clocked every register.
+Over the idle window (10 to 100 us of the workload, inside the first packet's receive phase, with neither engine holding a packet) the chip drew 10.31 mW in release 1.1 and 61.3 mW in release 1.0, and each engine 0.007 mW against 23.0 mW, where release 1.0's engines still clocked every register.
 
 Runs are recorded in [runs/](runs/README.rst).
 
@@ -118,10 +119,9 @@ A stage is rerun only when the content of its inputs changes. `TOP_BUILD` moves 
 
 Release 1.1 leaves these open:
 
-- `signoff/pending` lists the top's electrical check: `u_pkt_buffer.u_sram_0.u_macro/A_DOUT[48]` drives 121 fF at slow against the pin's 64 fF in top-route-9. The route ECO sizes and buffers only standard-cell drivers. A buffer beside the pin is the intended fix and is not yet in the flow.
-- Flat timing at fast reads -0.124 ns of hold from `u_eng_rev` `u_fetch.pb_req` to the top's `u_pkt_buffer.rev_req_q`. The engine's flops are clocked at 1.05 ns and the top's capture register at 1.45 ns, and the top's own repair, which reads the engine's views, found +0.009 ns. Sign-off's hold on the top is +0.009 ns.
-- The top's clock report reads 0.638 ns of core skew at slow against 0.6 ns (0.416 ns at fast): the gated groups at 2.39 to 2.81 ns, both engines at 2.50 to 2.75 ns, the SRAM pins at 2.74 to 2.89 ns and the root-clock flops at 2.44 to 3.02 ns, where the latest are the packet buffers' upper read data registers. Insertion stays under 3.5 ns, and sign-off's clocks check passed. The run's own report read 1.654 ns, because it counted the `busy` status register, clocked from the trunk beside the tap for its output budget, as a core flop; `scripts/clock_report.tcl` now recognizes that clocking, and the figures here come from running it again on the same databases.
-- `--release` was run on the engine only, since the top cannot pass it with an open item. A top run with the pending row (`build/signoff/interlocka.open` of the same build) had not finished when this was written, so no SIGNOFF OPEN verdict is recorded.
+- Flat timing at fast in `func` reads +0.011 ns of hold at `u_soft_buffer.u_sram_fwd.u_macro/A_DIN[23]` from `fwd_wdata_q[23]`, against the project's floor of +0.020 ns. Sign-off passes it, at the same figure. The route ECO saw 0.083 ns there: a hold buffer on the other branch of the register's output net shortened that net from 67 to 37 fF, and the ECO times the nets that it edits on wire-load models. A second round of extraction and hold repair after the ECO's routing is the likely fix and was not tried.
+- `--release` on the top: see the run record for its verdict.
+- The paths from the engines into the top are repaired on the engine's views, with a margin that covers the measured difference: the engine holds its outputs 0.1 ns past its mean clock arrival, and over the 100 top endpoints fed from the engines the views read up to 0.065 ns more hold than flat timing (top-route-10, at fast). The top's route ECO adds only its 0.05 ns margin, so flat timing, which reads a merged SPEF since this release (`scripts/flat_spef.py`), checks these paths too. The worst of them has +0.279 ns.
 
 - The register default of 32 training symbols at each end is enough only where the four channels' main paths arrive in phase. With random phases the model reads a merged symbol error rate of 0.37 at 32 symbols and none from 128 (training-study-1), so the interface specification asks a transmitter for 128-symbol training blocks, which leaves at most 768 data symbols in a 1,024-symbol packet.
 - Scan never observes a clock gate's enable, because the release holds every gate open in shift and in capture. Stuck-at faults on the enables are left to functional test.
