@@ -814,7 +814,7 @@ In trial 5 the ECO saw 0.083 ns at ``A_DIN[23]``, and sign-off +0.011 ns: a hold
    == flat-timing: FAIL   FAIL hold slack 0.011 ns, under 0.020 ns (func at fast)
    21 passed, 1 failed
 
-``signoff run signoff/dfe_engine.toml --release --out build/signoff/dfe_engine.release`` on the same build ended ``SIGNOFF PASS dfe_engine: 30 passed``.
+``signoff run signoff/dfe_engine.toml --release --out build/signoff/dfe_engine.release`` on the same build ended ``SIGNOFF PASS dfe_engine: 30 passed``, and ``signoff run signoff/interlocka.toml --release --out build/signoff/interlocka.release`` ended ``SIGNOFF PASS interlocka: 31 passed`` with the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ The chip is built in IHP SG13G2 with OpenROAD-flow-scripts at 100 MHz, from the 
 ## Releases
 
 Release 1.1 adds clock gating: 18 gates by register group in each engine, a gate on each engine's clock that stops it while it holds no packet, and 9 gates on the top's own groups and idle units (Interlocka-DFE specification, Clock gating). Function, cycles per symbol and latency are those of release 1.0, and the locked testbench passes unchanged.
-Release 1.1 is built and signed off at commit bdc1389 by one `RUN=top-route-10 make signoff` in a fresh clone with `build` a link to an empty folder (engine-route-7, top-route-10). Both levels passed sign-off, and the engine passed `--release`. Of the run's 22 steps 21 passed. Flat timing missed its own hold floor at fast in `func` by 9 ps, on an SRAM input inside the top (+0.011 ns against at least +0.020 ns), which sign-off also reads as the top's worst hold. Both power targets are met, at 42.17 mW for the chip and 13.98 mW for an engine. The run record in `runs/README.rst` gives the trials, the causes and what was not checked.
+Release 1.1 is built and signed off at commit bdc1389 by one `RUN=top-route-10 make signoff` in a fresh clone with `build` a link to an empty folder (engine-route-7, top-route-10). Both levels passed sign-off and `--release`. Of the run's 22 steps 21 passed. Flat timing missed its own hold floor at fast in `func` by 9 ps, on an SRAM input inside the top (+0.011 ns against at least +0.020 ns), which sign-off also reads as the top's worst hold. Both power targets are met, at 42.17 mW for the chip and 13.98 mW for an engine. The run record in `runs/README.rst` gives the trials, the causes and what was not checked.
 An earlier release run at commit 3108eda (engine-route-6, top-route-9) is kept in the run record. It failed the top's electrical check and two own targets, and its causes are fixed in the route ECO and in the flat timing check.
 
 Release 1.0 has no clock gate. Its layouts were built at commit a9def9f, signed off at 4dd93ae and recorded at ce6b476 (engine-route-5, top-route-8), and a checkout of ce6b476 rebuilds it with `make signoff`. Its figures stand beside release 1.1's in the table.
@@ -29,7 +29,7 @@ Release 1.1's figures come from the release run (engine-route-7, top-route-10), 
 | die area, engine | at most 1,229,000 um2 | 1,228,590 um2 | 1,228,590 um2 | sign-off goal |
 | die area, top | at most 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | sign-off goal |
 | utilization at the first floorplan | 53% | engine 52.99%, top 53.25% | 53.15%, 53.25% | `scripts/utilization.tcl` |
-| sign-off, every check | SIGNOFF PASS | engine PASS (29 checks, and 30 with `--release`); top PASS (30 checks) | PASS (29, 30 checks) | `signoff run`, with `--release` |
+| sign-off, every check | SIGNOFF PASS | engine PASS (29 checks, and 30 with `--release`); top PASS (30 checks, and 31 with `--release`) | PASS (29, 30 checks) | `signoff run`, with `--release` |
 | engine setup and hold, every mode and corner | no violation | +0.394 ns, +0.114 ns | +0.806 ns, +0.125 ns | sign-off slack |
 | top setup and hold, every mode and corner | no violation | +1.026 ns, +0.011 ns | +1.346 ns, +0.018 ns | sign-off slack |
 | worst clock gate enable, setup and hold | no violation | engine +4.508 / +1.159 ns slow, +7.568 / +0.463 ns fast; top +5.098 / +1.124 ns slow, +7.694 / +0.367 ns fast | no gate | `scripts/clock_report.tcl` at slow and fast; sign-off slack covers both modes |
@@ -120,7 +120,6 @@ A stage is rerun only when the content of its inputs changes. `TOP_BUILD` moves 
 Release 1.1 leaves these open:
 
 - Flat timing at fast in `func` reads +0.011 ns of hold at `u_soft_buffer.u_sram_fwd.u_macro/A_DIN[23]` from `fwd_wdata_q[23]`, against the project's floor of +0.020 ns. Sign-off passes it, at the same figure. The route ECO saw 0.083 ns there: a hold buffer on the other branch of the register's output net shortened that net from 67 to 37 fF, and the ECO times the nets that it edits on wire-load models. A second round of extraction and hold repair after the ECO's routing is the likely fix and was not tried.
-- `--release` on the top: see the run record for its verdict.
 - The paths from the engines into the top are repaired on the engine's views, with a margin that covers the measured difference: the engine holds its outputs 0.1 ns past its mean clock arrival, and over the 100 top endpoints fed from the engines the views read up to 0.065 ns more hold than flat timing (top-route-10, at fast). The top's route ECO adds only its 0.05 ns margin, so flat timing, which reads a merged SPEF since this release (`scripts/flat_spef.py`), checks these paths too. The worst of them has +0.279 ns.
 
 - The register default of 32 training symbols at each end is enough only where the four channels' main paths arrive in phase. With random phases the model reads a merged symbol error rate of 0.37 at 32 symbols and none from 128 (training-study-1), so the interface specification asks a transmitter for 128-symbol training blocks, which leaves at most 768 data symbols in a 1,024-symbol packet.
