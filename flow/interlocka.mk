@@ -25,7 +25,8 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 $(TOP_CONFIG) \
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,engine_antenna.tcl post_grt.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256 $(TOP_CONFIG) $(TOP_ROOT)/flow/interlocka/decap.tcl
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,extract.tcl route_eco.tcl)
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.sha256 $(TOP_CONFIG)
+TOP_ECO2_INPUTS = $(TOP_STAMPS)/eco.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,extract.tcl route_eco.tcl)
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco2.sha256 $(TOP_CONFIG)
 
 # $(1) stage, $(2) inputs, $(3) result, $(4) orfs clean target, $(5) orfs build target
 define top_stage
@@ -41,7 +42,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-gds top-engine-views top-synth top-floorplan top-place top-check-floorplan top-cts top-grt top-route top-eco top-final top-routed-image
+.PHONY: top-gds top-engine-views top-synth top-floorplan top-place top-check-floorplan top-cts top-grt top-route top-eco top-eco2 top-final top-routed-image
 
 # the flow reads a copy of the engine views, see engine_views.py
 top-engine-views:
@@ -69,11 +70,15 @@ top-grt: top-cts
 top-route: top-grt
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,clean_finish,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# repair on extracted parasitics writes 6_1_fill, which stands in for the flow's own copy of 5_route
+# repair on extracted parasitics, in two rounds that each extract the last routing (see route_eco.tcl). The
+# second writes 6_1_fill, which stands in for the flow's own copy of 5_route
 top-eco: top-route
-	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_RESULTS)/6_1_fill.odb,run RUN_SCRIPT=$(TOP_ROOT)/flow/interlocka/extract.tcl RUN_LOG_NAME_STEM=5_4_extract,run RUN_SCRIPT=$(TOP_ROOT)/flow/interlocka/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco)
+	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_RESULTS)/5_5_route_eco.odb,run RUN_SCRIPT=$(TOP_ROOT)/flow/interlocka/extract.tcl RUN_LOG_NAME_STEM=5_4_extract EXTRACT_DB=5_route,run RUN_SCRIPT=$(TOP_ROOT)/flow/interlocka/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco ECO_ROUND=1)
 
-top-final: top-eco
+top-eco2: top-eco
+	$(call top_stage,eco2,$(TOP_ECO2_INPUTS),$(TOP_RESULTS)/6_1_fill.odb,run RUN_SCRIPT=$(TOP_ROOT)/flow/interlocka/extract.tcl RUN_LOG_NAME_STEM=5_6_extract EXTRACT_DB=5_5_route_eco,run RUN_SCRIPT=$(TOP_ROOT)/flow/interlocka/route_eco.tcl RUN_LOG_NAME_STEM=5_7_route_eco ECO_ROUND=2)
+
+top-final: top-eco2
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.odb,do-6_final.sdc,do-6_report)
 
 # Without the engine's routed GDS its cell stays empty in the merge, and drc and lvs see no engine.

@@ -2,15 +2,23 @@
 # global-route estimate, and the SRAM input hold moves once extracted (top-route-2: 38 pins over their
 # capacitance limit and hold -0.044 ns at SRAM address pins), so slew, capacitance and hold are repaired
 # here and the touched nets routed again.
+#
+# It runs twice, each round on its own extraction (extract.tcl): ECO_ROUND = 1 from 5_route to 5_5_route_eco,
+# and ECO_ROUND = 2 from 5_5_route_eco to 6_1_fill. The second round is there because a round times the nets
+# that it edits on wire-load models: in top-route-10, with one round, a hold buffer cut the load of
+# u_soft_buffer.fwd_wdata_q[23] from 67 to 37 fF, and hold at A_DIN[23] of u_sram_fwd fell from the 0.083 ns
+# that the round saw to 0.011 ns at fast in sign-off.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set round $::env(ECO_ROUND)
+set rounds [dict create 1 {5_route 5_5_route_eco} 2 {5_5_route_eco 6_1_fill}]
+if {![dict exists $rounds $round]} {
+  error "route_eco: ECO_ROUND $round is not one of [dict keys $rounds]"
+}
+lassign [dict get $rounds $round] source_db result_db
+load_design $source_db.odb $source_db.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_margin.spef
-}
-report_check_types -max_slew -max_capacitance -max_fanout
+puts "route_eco: round $round, $source_db to $result_db"
 
 # The trunk's nets keep their wires and cells, since a rerouted trunk net was left open in top-route-4
 set trunk_nets [dict create]
@@ -36,6 +44,10 @@ foreach inst [$block getInsts] {
 # placement estimates (top-route-5) inserted more cells than the decap-filled rows could legalize. So the
 # drivers of pins over their slew or capacitance limit are listed here on the heavier copy of the extracted
 # wires, and each is swapped for a stronger cell of its kind once incremental routing has started
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/${source_db}_margin.spef
+}
+report_check_types -max_slew -max_capacitance -max_fanout
 with_output_to_variable checks {report_check_types -max_slew -max_capacitance -violators}
 set weak {}
 foreach line [split $checks "\n"] {
@@ -63,7 +75,7 @@ foreach line [split $checks "\n"] {
 
 # timing and hold repair on each corner's copy of the extracted wires
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/${source_db}_$corner.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -392,13 +404,13 @@ foreach net [dict values $touched] {
 puts "route_eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/${result_db}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antennas left by routing and by this repair. The decap cells leave no room for diodes, so fill and decap
 # cells within 50 um of each gate on a violating net are removed first, which also clears the rows beside
 # an SRAM pin's 40 um halo (the flow's own repair after detailed routing is off for this reason)
 set reach [expr {50 * [$block getDbUnitsPerMicron]}]
-set report $::env(REPORTS_DIR)/5_route_eco_antennas.rpt
+set report $::env(REPORTS_DIR)/${result_db}_antennas.rpt
 set rounds 0
 while {[check_antennas -report_file $report] > 0 && $rounds < 3} {
   incr rounds
@@ -453,7 +465,7 @@ while {[check_antennas -report_file $report] > 0 && $rounds < 3} {
     puts "route_eco: antenna repair stopped ($message), the violations stay"
     break
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/${result_db}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "route_eco: $rounds antenna rounds"
 filler_placement $::env(FILL_CELLS)
@@ -461,5 +473,5 @@ global_connect
 check_placement
 check_antennas
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/$result_db.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$result_db.sdc
