@@ -261,6 +261,15 @@ Area is standard-cell area without macros. Overflow is from a global-route estim
      - 0
      - 0 (sign-off)
      - 179,669
+   * - top-eco2-trial-1
+     - ``interlocka``
+     - top-route-10's routing with the route ECO's second round (``/var/cache`` copy, not kept)
+     - +1.026 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     - 0
+     - not run
+     - not recorded
 
 The DRC column counts the router's markers where it names no deck.
 
