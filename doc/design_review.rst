@@ -159,7 +159,7 @@ Rows 29 to 37 come from a review of the clock gating plan of release 1.1, worked
      - The plan feeds each engine's gate about 2 ns ahead of the top's leaves. With the budget's 1.2 ns at the trunk tap and 3.0 ns at the leaves that point lies ahead of the tap, so the engine's flops would arrive late and push skew and insertion to their limits, and an engine register would pass two gates in series.
      - serious
      - Answered with measured figures. In top-route-8 the engines were already fed from the trunk (``clk_trunk_1``, 0.73 ns against a target of 0.83 ns), so the gate's delay moves the engine's flops later by about 0.25 ns, into the middle of the top's spread. The nesting rule now allows two gates on the way to an engine register, the top's engine gate and the group's gate, and none inside a level.
-     - clock report per clock pin group on top-route-10 (insertion 3.5 ns, skew 0.6 ns)
+     - clock report per clock pin group on top-route-11 (insertion 3.5 ns, skew 0.6 ns)
    * - 30
      - A stopped engine's configuration pin registers hold the previous packet's values until the first gated edge, so a register that loads from them in every cycle holds the old value at N+2, when the engine acts on ``start``.
      - moderate

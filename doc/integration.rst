@@ -93,7 +93,7 @@ Each ``scan_out`` pin is the end of its chain ANDed with ``test_mode``, so the f
 
 There are four chains. Each runs from its ``scan_in`` pad through one of the engine chains and then a segment of the top's own flops to its ``scan_out`` pad, with a lockup latch at each change of clock branch.
 
-.. list-table:: Scan chains, top-route-10 with the engines of engine-route-7
+.. list-table:: Scan chains, top-route-11 with the engines of engine-route-8
    :header-rows: 1
 
    * - Chain
@@ -233,7 +233,7 @@ The engine's Liberty views give the insertion from its ``clk`` pin to its flops 
 The top feeds each engine's ``clk`` pin from the point of its tree whose arrival lies this insertion ahead of the top's own flops, so that both levels' flops are clocked together (Chip top floorplan, Clock tree).
 A view written before the engine's tree exists has zero insertion and must not be used.
 
-.. list-table:: Insertion on ``clk``, engine-route-7 (ns)
+.. list-table:: Insertion on ``clk``, engine-route-8 (ns)
    :header-rows: 1
 
    * - Corner
@@ -262,7 +262,7 @@ A view written before the engine's tree exists has zero insertion and must not b
      - 0.154
 
 Port timing at the engine's pins follows the budgets of Interlocka-DFE specification, Timing budgets: input delay 2.5 ns maximum and 0.3 ns minimum, output delay 2.5 ns maximum and 0.0 ns minimum, measured from the engine's mean clock arrival.
-The engine is built to hold its outputs 0.1 ns past that arrival, which covers the difference between its views and flat timing: over the 100 top endpoints fed from the engines, the views read up to 0.065 ns more hold than flat timing at fast in top-route-10.
+The engine is built to hold its outputs 0.1 ns past that arrival, which covers the difference between its views and flat timing: over the 100 top endpoints fed from the engines, the views read up to 0.065 ns more hold than flat timing at fast in top-route-11.
 
 In the chip each engine's ``clk`` pin is driven through a clock gate of the top, which passes the clock while a packet is equalized, while reset is asserted and at the first edge after it, and whenever ``test_mode`` is high.
 An engine used elsewhere needs its clock from the edge at which it takes ``start`` until ``done`` has risen and one more edge has passed.

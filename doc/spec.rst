@@ -328,7 +328,7 @@ The farthest is about 570 um above the southwest region, so every capture flop l
 As built
 ~~~~~~~~
 
-The final databases of release 1.1 (engine-route-7 and top-route-10) have the outlines and macro places below, read from their ``6_final.odb``, and the same as in the first release run (engine-route-6 and top-route-9).
+The final databases of release 1.1 (engine-route-8 and top-route-11) have the outlines and macro places below, read from their ``6_final.odb``, and the same as in the two earlier release runs (engine-route-6 and top-route-9, engine-route-7 and top-route-10).
 They are the same as in release 1.0, because the clock gates changed no outline and the macro placement scripts place by the same rules.
 Coordinates are in um. Outlines count from the die's southwest corner, macro boxes from the core's.
 

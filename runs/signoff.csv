@@ -15,17 +15,17 @@ dfe_engine,timed_endpoints,12625
 dfe_engine,wire_length_um,1.3584e+06
 interlocka,bench_cycles_per_symbol,270
 interlocka,bench_latency_us,2744.8
-interlocka,cell_area_um2,179669
+interlocka,cell_area_um2,179740
 interlocka,core_area_um2,7.36829e+06
 interlocka,die_area_um2,1.1813e+07
 interlocka,excepted_endpoints,646
 interlocka,exceptions,13
-interlocka,hold_slack_ns,0.011345
+interlocka,hold_slack_ns,0.068939
 interlocka,max_delays_ns,10
 interlocka,multicycles,6
 interlocka,period_ns,10
-interlocka,power_mw,42.1734
+interlocka,power_mw,42.1729
 interlocka,setup_slack_ns,1.0255
 interlocka,synth_cells,6009
 interlocka,timed_endpoints,7502
-interlocka,wire_length_um,1.08114e+06
+interlocka,wire_length_um,1.08116e+06

@@ -4,19 +4,19 @@ Interlocka-DFE is a four-channel bidirectional soft-combining decision-feedback 
 It stores each QPSK packet of up to 1,024 symbols from four hydrophone channels, equalizes it forward and time-reversed in two identical engines (32 T/2 feedforward taps a channel, 96 feedback taps, LMS adaptation and a second-order phase tracker), scales each direction's LLRs by its running error power, merges the directions by reliability and sends two soft bits per data symbol.
 The chip is built in IHP SG13G2 with OpenROAD-flow-scripts at 100 MHz, from the chip top `interlocka` with its pad ring and the hardened partition `dfe_engine`, which is placed twice.
 
-![Routed chip top, top-route-10](runs/top_routed.png)
+![Routed chip top, top-route-11](runs/top_routed.png)
 
 ## Releases
 
 Release 1.1 adds clock gating: 18 gates by register group in each engine, a gate on each engine's clock that stops it while it holds no packet, and 9 gates on the top's own groups and idle units (Interlocka-DFE specification, Clock gating). Function, cycles per symbol and latency are those of release 1.0, and the locked testbench passes unchanged.
-Release 1.1 is built and signed off at commit bdc1389 by one `RUN=top-route-10 make signoff` in a fresh clone with `build` a link to an empty folder (engine-route-7, top-route-10). Both levels passed sign-off and `--release`. Of the run's 22 steps 21 passed. Flat timing missed its own hold floor at fast in `func` by 9 ps, on an SRAM input inside the top (+0.011 ns against at least +0.020 ns), which sign-off also reads as the top's worst hold. Both power targets are met, at 42.17 mW for the chip and 13.98 mW for an engine. The run record in `runs/README.rst` gives the trials, the causes and what was not checked.
-An earlier release run at commit 3108eda (engine-route-6, top-route-9) is kept in the run record. It failed the top's electrical check and two own targets, and its causes are fixed in the route ECO and in the flat timing check.
+Release 1.1 is built and signed off at commit fd334cf by one `RUN=top-route-11 make signoff` in a fresh clone with `build` a link to an empty folder (engine-route-8, top-route-11). All 22 steps of the run passed, and both levels passed sign-off and `--release`. Both power targets are met, at 42.17 mW for the chip and 13.98 mW for an engine. The run record in `runs/README.rst` gives the trials, the causes and what was not checked.
+Two earlier release runs are kept in the run record. The first, at commit 3108eda (engine-route-6, top-route-9), failed the top's electrical check and two own targets; its causes are fixed in the route ECO and in the flat timing check. The second, at commit bdc1389 (engine-route-7, top-route-10), passed sign-off at both levels but missed the flat hold floor at fast by 9 ps on an SRAM input inside the top (+0.011 ns against +0.020 ns); the route ECO now runs a second round on a new extraction.
 
 Release 1.0 has no clock gate. Its layouts were built at commit a9def9f, signed off at 4dd93ae and recorded at ce6b476 (engine-route-5, top-route-8), and a checkout of ce6b476 rebuilds it with `make signoff`. Its figures stand beside release 1.1's in the table.
 
 ## Targets and results
 
-Release 1.1's figures come from the release run (engine-route-7, top-route-10), release 1.0's from its own (engine-route-5, top-route-8).
+Release 1.1's figures come from the release run (engine-route-8, top-route-11), release 1.0's from its own (engine-route-5, top-route-8).
 
 | Target | Limit | Release 1.1 | Release 1.0 | Run and check |
 |---|---|---|---|---|
@@ -31,14 +31,14 @@ Release 1.1's figures come from the release run (engine-route-7, top-route-10), 
 | utilization at the first floorplan | 53% | engine 52.99%, top 53.25% | 53.15%, 53.25% | `scripts/utilization.tcl` |
 | sign-off, every check | SIGNOFF PASS | engine PASS (29 checks, and 30 with `--release`); top PASS (30 checks, and 31 with `--release`) | PASS (29, 30 checks) | `signoff run`, with `--release` |
 | engine setup and hold, every mode and corner | no violation | +0.394 ns, +0.114 ns | +0.806 ns, +0.125 ns | sign-off slack |
-| top setup and hold, every mode and corner | no violation | +1.026 ns, +0.011 ns | +1.346 ns, +0.018 ns | sign-off slack |
+| top setup and hold, every mode and corner | no violation | +1.026 ns, +0.069 ns | +1.346 ns, +0.018 ns | sign-off slack |
 | worst clock gate enable, setup and hold | no violation | engine +4.508 / +1.159 ns slow, +7.568 / +0.463 ns fast; top +5.098 / +1.124 ns slow, +7.694 / +0.367 ns fast | no gate | `scripts/clock_report.tcl` at slow and fast; sign-off slack covers both modes |
 | slew, capacitance and fanout | no violation | none at either level | none | sign-off electrical |
 | DRC (with density at the top), LVS | no violation | clean at both levels | clean | sign-off drc and lvs |
-| flat timing, both levels' netlists and SPEF | setup 0, hold at least +0.020 ns | setup +0.394 ns; hold +0.351 ns slow, +0.069 ns fast in `shift`, **+0.011 ns fast in `func`** (`u_soft_buffer.u_sram_fwd` `A_DIN[23]`), **missed**; paths out of the engines +0.279 ns at fast | setup +0.806 ns, hold +0.002 ns at fast | `scripts/flat_timing.tcl` |
+| flat timing, both levels' netlists and SPEF | setup 0, hold at least +0.020 ns | setup +0.394 ns; hold +0.358 ns slow and +0.069 ns fast in both modes; paths out of the engines +0.279 ns at fast | setup +0.806 ns, hold +0.002 ns at fast | `scripts/flat_timing.tcl` |
 | clock insertion, pad to any flop or SRAM clock pin, slow | at most 3.5 ns | top 2.963 ns, engine alone 1.738 ns | 2.887 ns, 1.714 ns | `scripts/clock_report.tcl` |
 | clock skew, every `clk` sink including SRAMs and both engines | at most 0.6 ns | top 0.577 ns at slow (0.378 ns at fast), engine 0.250 ns | 0.545 ns, 0.181 ns | the same |
-| hold buffers | under 10% of cell area | top 9.12%, engine 1.86% | 8.11%, 0.45% | the same |
+| hold buffers | under 10% of cell area | top 9.15%, engine 1.86% | 8.11%, 0.45% | the same |
 | `smp_clk` insertion from the pin, slow | at most 1.5 ns | 1.402 ns | 1.391 ns | the same |
 | static IR drop | top 2%, engine 1% | pass | pass | sign-off ir |
 | scan shift through every chain | every chain | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | 1,432, 1,431, 1,431, 1,431; 1,132, 1,131 | `scripts/scan_shift/run.sh` |
@@ -119,9 +119,8 @@ A stage is rerun only when the content of its inputs changes. `TOP_BUILD` moves 
 
 Release 1.1 leaves these open:
 
-- Flat timing at fast in `func` reads +0.011 ns of hold at `u_soft_buffer.u_sram_fwd.u_macro/A_DIN[23]` from `fwd_wdata_q[23]`, against the project's floor of +0.020 ns. Sign-off passes it, at the same figure. The route ECO saw 0.083 ns there: a hold buffer on the other branch of the register's output net shortened that net from 67 to 37 fF, and the ECO times the nets that it edits on wire-load models. A second round of extraction and hold repair after the ECO's routing is the likely fix and was not tried.
-- The paths from the engines into the top are repaired on the engine's views, with a margin that covers the measured difference: the engine holds its outputs 0.1 ns past its mean clock arrival, and over the 100 top endpoints fed from the engines the views read up to 0.065 ns more hold than flat timing (top-route-10, at fast). The top's route ECO adds only its 0.05 ns margin, so flat timing, which reads a merged SPEF since this release (`scripts/flat_spef.py`), checks these paths too. The worst of them has +0.279 ns.
-
+- The paths from the engines into the top are repaired on the engine's views, with a margin that covers the measured difference: the engine holds its outputs 0.1 ns past its mean clock arrival, and over the 100 top endpoints fed from the engines the views read up to 0.065 ns more hold than flat timing (top-route-11, at fast). The top's route ECO adds only its 0.05 ns margin, so flat timing, which reads a merged SPEF since this release (`scripts/flat_spef.py`), checks these paths too. The worst of them has +0.279 ns.
+- The route ECO's rounds time the nets that they edit on wire-load models, so each round can leave a path that only the next extraction shows. Two rounds ran in the release run, and the second's 4 hold buffers were judged only by the flow's final report and by sign-off, not by a third round.
 - The register default of 32 training symbols at each end is enough only where the four channels' main paths arrive in phase. With random phases the model reads a merged symbol error rate of 0.37 at 32 symbols and none from 128 (training-study-1), so the interface specification asks a transmitter for 128-symbol training blocks, which leaves at most 768 data symbols in a 1,024-symbol packet.
 - Scan never observes a clock gate's enable, because the release holds every gate open in shift and in capture. Stuck-at faults on the enables are left to functional test.
 - The packet buffers' read data registers and the packet writer's word registers stay ungated: their gated trees did not fit the bands between the packet buffers (top-trial-11a) or arrived 0.3 ns late (top-trial-11b).
