@@ -99,7 +99,7 @@ Runs are recorded in [runs/](runs/README.rst).
 The tools needed are the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3.
 
 The test command is `make ci` (CI runs it through `.ci/run`).
-It checks that the committed cases match the reference model, runs the testbench, coverage and mutants at both levels through `signoff`, measures the decision loop, runs the clock gate check (every gate held open must change no output byte or cycle), runs the four-state check on the RTL, takes the engine through placement with its placed and floorplan checks, writes the engine's views from its global placement, synthesizes the top against them, and runs `signoff --early` on each level. A clean clone with an empty HOME passed all 13 steps in 11 minutes 54 seconds at commit 26e3ea4.
+It checks that the committed cases match the reference model, runs the testbench, coverage and mutants at both levels through `signoff`, measures the decision loop, runs the clock gate check (every gate held open must change no output byte or cycle), runs the four-state check on the RTL, takes the engine through placement with its placed and floorplan checks, writes the engine's views from its global placement, synthesizes the top against them, and runs `signoff --early` on each level. A clean clone with an empty HOME passed all 13 steps in 9 minutes 52 seconds at commit a1566e2.
 
 `make signoff` runs outside CI. It rebuilds both levels to GDS, runs `signoff --record` on the engine and then the top, the power of both levels over the idle window, the project's own checks on the layouts (flat timing at slow and fast in both modes with hold held to +0.020 ns, the clock report of each level at slow and fast with the worst clock gate enables, scan shift through every chain, the four-state check on RTL and on the routed netlists, the floorplan checks and the utilization of each level), and then the board timing figures, the pin list and the hand-off views.
 
