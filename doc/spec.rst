@@ -794,6 +794,131 @@ The top's flops are split by location into four segments, each inserted after it
 A lockup latch joins each change of clock branch along a chain, and no chain ends on the first stage of a synchronizer.
 In top-route-8 the chains held 1,432, 1,431, 1,431 and 1,431 registers, of which 1,132 or 1,131 lie in the engine. The clock gates are not scan cells and do not change these lengths.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base layers, so that a change found after tape-out can be made in metal alone.
+A cluster holds the cells below, four ``sg13g2_tielo`` ties for their inputs and one spare ``sg13g2_tiehi``. It takes 225.0 um2 and leaks 3.1 nW at typical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``sg13g2_inv_2``
+     - 4
+     - an inverted output, and the inversions around a register whose reset value changes
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - a gate added in a control path, or an inverter with both inputs joined
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an enable or a set and clear term
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, or a register's hold loop
+   * - ``sg13g2_buf_4``
+     - 1
+     - a setup or fanout repair
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - a hold repair
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register, with a reset value of 0, or of 1 with an inverter at D and at Q as synthesis builds it
+
+Clusters are inserted after global placement, over each level's logic, by ``flow/common/spares.tcl``.
+It counts the logic cells in 25 um bins and places each cluster at the bin that covers the most cells still farther than the insertion reach from any cluster, until none is left.
+The insertion reach is three quarters of each level's limit, so that the 25 um bins and legalization cannot take a cell past the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit, any logic cell to a full cluster
+     - Insertion reach
+     - Clusters at global placement of release 1.1
+     - Spare cells, share of logic cells
+   * - ``dfe_engine``
+     - 150 um
+     - 112 um
+     - 62
+     - 868, 2.4% of 36,107
+   * - ``interlocka``
+     - 300 um
+     - 225 um
+     - 36
+     - 504, 6.1% of 8,281
+
+Distances are Manhattan, from a cell's centre to the centre of a cluster's spare cells.
+The top needs more clusters than its logic share suggests, because its logic lies in separate channels between the SRAMs and the engines, with a few buffers beside the pads.
+``scripts/spare_report.tcl`` counts the spares by kind, used and left, and the worst distance, and fails below 1% or beyond the limit.
+
+Every spare input is tied low, the flop's ``RESET_B`` too, so that a spare flop is held at 0 and no spare output toggles.
+Each tie drives at most seven inputs, within the library's fanout limit of 8.
+A spare flop must be clocked, because sign-off's timer counts an unclocked register as unconstrained.
+In the engine the spare flops join the clock port's net at insertion, and the tree balances them with the free-running registers.
+In the top they stay on a tie until the tree is built, and ``post_cts.tcl`` then puts each on the nearest leaf net of the register tree that has room under the fanout limit.
+The top's skew stands at 0.577 ns of 0.6 ns, and a cluster beside the pads would otherwise get a branch of its own.
+Each spare flop adds about 3 fF of clock load.
+An ECO that takes a spare flop moves its ``CLK`` to a leaf net of the wanted branch within 100 um, and its ``RESET_B`` to a buffer of the reset of the register's own domain.
+The clusters are inserted after the scan chains are stitched, so no spare lies in a chain.
+Spare gates, ties and their nets are ``dont_touch``, which keeps them out of timing, slew and hold repair.
+The spare flop is not ``dont_touch``, because the tree builder stops on such a flop, but its pins carry only tie nets, which repair does not buffer.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 is the release 1.1 design with spare cells in its base layers, plus two changes made in metal on that base.
+The RTL, model and test changes stand as patches in ``eco/``, which make applies to a copy of the tree.
+A scripted stage at each level starts from the base's final database and makes the changes by connecting spares and moving pins between nets.
+It adds, removes, moves and resizes no base-layer cell, fill included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Change
+     - Level
+     - Cells and nets
+     - Spares
+   * - 1
+     - ``TRAIN_HEAD`` and ``TRAIN_TAIL``, and the packet record's copies, reset to 128 symbols
+     - ``interlocka`` (``cfg_regs``)
+     - bits 5 and 7 of ``train_head``, ``train_tail``, ``rec_train_head`` and ``rec_train_tail``: 8 flops, their 8 D nets and 8 Q nets
+     - 16 inverters
+   * - 2
+     - every clock gate's ``SCE`` moves from ``test_mode`` to ``scan_en``
+     - both (18 gates in each engine, 11 in the top)
+     - 29 ``SCE`` pins (18 in the engine and 11 in the top) leave the ``test_mode`` buffer nets for ``scan_en`` buffer nets
+     - none, or a ``sg13g2_buf_4`` where no ``scan_en`` net near a gate has room under the fanout limit
+
+A register that resets to 1 is built by synthesis as a reset-to-0 flop that stores the complement, with an inverter at D and one at Q.
+ECO 1 therefore inverts the polarity that each of the 8 bits stores: bit 5 stored the complement of its value and now stores the value, bit 7 the reverse.
+Each bit takes one spare inverter between its D net and the D pin, and one between the Q pin and the functional loads of its Q net.
+The next flop's ``SCD`` stays on the Q pin itself, so the scan chains shift as before and do not invert.
+A scan unload shows the stored bit, so the polarity at these 8 positions flips against release 1.1: bit 5 now unloads its value, and bit 7 its complement.
+Every flop still resets to 0, so an unload right after reset is unchanged.
+The spares are taken from the clusters nearest ``cfg_regs``, inverters first and then NAND or NOR gates with their inputs joined.
+
+ECO 2 changes no cell.
+A ``test_mode`` buffer whose loads are all gate ``SCE`` pins has its input moved to the nearest net of the ``scan_en`` buffer tree, which keeps its wiring to the gates.
+Every other ``SCE`` pin moves to the nearest ``scan_en`` net that drives fewer than 8 pins and whose driver lies within 150 um.
+A ``test_mode`` buffer left without loads stays in place with its input connected.
+In ``shift`` the new paths run from the ``scan_en`` pad or pin to the gates' latches, and sign-off times them there, because ``scan_en`` is free in that mode.
+In ``func`` both ``scan_en`` and ``test_mode`` are low, so the gates see the same value as before.
+The engine is changed once and placed twice, so both instances take its ECO'd layout, and the top's ECO reads the ECO'd engine views.
+
+The ECO routes only the nets whose pins changed, on ``Metal1`` to ``Metal3`` and ``Via1`` and ``Via2``, and these five masks are set before routing.
+The ECO's sign-off configuration lists them in its ``[frozen]`` table, so a route on any other layer fails the check.
+No supply net changes shape on any layer, and the base layers and ``Metal4`` and above stay as they are.
+The engine's own metal fill on the five layers is removed and laid again after routing, and the top's metal fill is laid on the chip GDS as before.
+The ECO stage runs none of the flow's automatic repair, because each repair adds a base-layer cell.
+A hold miss that the ECO creates is repaired with a spare ``sg13g2_dlygate4sd3_1`` placed in the path by connections only, and a setup miss with a spare ``sg13g2_buf_4`` that takes over part of a net's load.
+An antenna violation on a rerouted net is repaired by routing, since a diode is a base-layer cell.
+A spare that the router cannot reach is replaced by the same kind in the next cluster within the level's distance limit.
+
 Power
 -----
 

@@ -10,7 +10,7 @@ ENGINE_GLOBAL_ONLY ?= 0
 ENGINE_RTL_FILES = $(or $(ENGINE_RTL),$(sort $(wildcard rtl/engine/*.v))) rtl/common/sram_256x32_2p.v rtl/common/clock_gate.v
 ENGINE_SDC = constraints/dfe_engine.sdc
 ENGINE_FLOORPLAN_HOOKS = $(addprefix flow/dfe_engine/,tracks.tcl fastroute.tcl pins.tcl scan.tcl macros.tcl rows.tcl pdn.tcl)
-ENGINE_PLACE_HOOKS = $(addprefix flow/dfe_engine/,stitch.tcl port_drive.tcl connect.tcl)
+ENGINE_PLACE_HOOKS = $(addprefix flow/dfe_engine/,stitch.tcl post_global_place.tcl port_drive.tcl connect.tcl) flow/common/spares.tcl
 
 # a stage is rerun only when the hash of its inputs' content differs from the one stored beside its result,
 # because a fresh checkout has new dates and may find an old build folder. each hash covers the stage before.

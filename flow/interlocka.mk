@@ -11,7 +11,8 @@ TOP_SCAN_STAGE ?= stitched
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
   NUM_CORES=5 ENGINE_VIEWS=$(TOP_ENGINE_VIEWS)
 
-# stage inputs; a stage reruns only when the hash of their contents changes
+# stage inputs; a stage reruns only when the hash of their contents changes. The hash names each file by its
+# path under the root, so that a checkout at another path keeps a build folder's stages
 TOP_SYNTH_INPUTS = $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v $(TOP_ROOT)/rtl/common/*.v)) \
   $(TOP_CONFIG) $(TOP_ROOT)/constraints/interlocka.sdc \
   $(addprefix $(TOP_ENGINE_VIEWS)/dfe_engine,.lef _slow.lib _typ.lib _fast.lib) $(TOP_ROOT)/flow/interlocka/engine_views.py
@@ -19,7 +20,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha256 $(TOP_CONFIG) \
   $(addprefix $(TOP_ROOT)/flow/interlocka/,pre_floorplan.tcl tracks.tcl fastroute.tcl pad.tcl scan_replace.tcl \
   macro_place.tcl tapcell.tcl pdn.tcl clock_rc.tcl)
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 $(TOP_CONFIG) \
-  $(addprefix $(TOP_ROOT)/flow/interlocka/,sample_place.tcl sample_release.tcl post_global_place.tcl scan_stitch.tcl check_supply.tcl)
+  $(addprefix $(TOP_ROOT)/flow/interlocka/,sample_place.tcl sample_release.tcl post_global_place.tcl scan_stitch.tcl check_supply.tcl) \
+  $(TOP_ROOT)/flow/common/spares.tcl
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 $(TOP_CONFIG) \
   $(addprefix $(TOP_ROOT)/flow/interlocka/,clock_trunk.tcl post_cts.tcl) $(TOP_ROOT)/flow/common/clock_gates.tcl
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,engine_antenna.tcl post_grt.tcl)
@@ -32,7 +34,7 @@ TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco2.sha256 $(TOP_CONFIG)
 define top_stage
 	@mkdir -p $(TOP_STAMPS)
 	@for f in $(2); do [ -f $$f ] || { echo "top-$(1): missing input $$f"; exit 1; }; done
-	@hash=$$(for f in $(2); do echo $$f; cat $$f; done | sha256sum | cut -d' ' -f1); \
+	@hash=$$(for f in $(2); do echo $${f#$(TOP_ROOT)/}; cat $$f; done | sha256sum | cut -d' ' -f1); \
 	if [ -f $(3) ] && [ -f $(TOP_STAMPS)/$(1).sha256 ] && [ "$$(cat $(TOP_STAMPS)/$(1).sha256)" = "$$hash" ]; then \
 	  echo "top-$(1): inputs unchanged, keeping $(notdir $(3))"; \
 	else \
@@ -88,7 +90,7 @@ TOP_GDS_INPUTS = $(TOP_STAMPS)/final.sha256 $(TOP_CONFIG) $(wildcard $(TOP_ROOT)
   $(addprefix $(TOP_ROOT)/flow/interlocka/,finish_gds.sh activ_fill.py)
 
 top-gds: top-final
-	@hash=$$(for f in $(TOP_GDS_INPUTS); do echo $$f; cat $$f; done | sha256sum | cut -d' ' -f1); \
+	@hash=$$(for f in $(TOP_GDS_INPUTS); do echo $${f#$(TOP_ROOT)/}; cat $$f; done | sha256sum | cut -d' ' -f1); \
 	if [ -f $(TOP_GDS) ] && [ "$$(cat $(TOP_STAMPS)/gds.sha256 2>/dev/null)" = "$$hash" ]; then \
 	  echo "top-gds: inputs unchanged, keeping $(notdir $(TOP_GDS))"; \
 	else \

@@ -46,7 +46,7 @@ export PDN_TCL = $(ENGINE_FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export SLEW_MARGIN = 15
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW_DIR)/stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/port_drive.tcl
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW_DIR)/connect.tcl
 
 # clock tree and repair

@@ -119,6 +119,10 @@ foreach pin $::macro_clock_pins {
   puts [format "%s/%s: leaf buffer of its own beside %s" $name $mterm [$leaf getName]]
 }
 
+# spare flops, tied until now so that the tree builder gave them no branch of their own
+source [file dirname [info script]]/../common/spares.tcl
+clock_spare_flops [lmap leaf $leaf_buffers {[$leaf findITerm X] getNet}] $max_fanout
+
 # Each engine's clock passes its gate and then a sg13g2_buf_16 beside its pin. The gate is fed from the
 # first net up the tree that lies the engine's internal insertion, the buffer and the gate ahead of the
 # leaf and has room for one more load

@@ -167,6 +167,31 @@ if {[llength $sram_clock_pins] != 6} {
 set_clock_uncertainty -hold 0.08 $sram_clock_pins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# A new hold buffer with one load goes beside that load. The repair puts it on the driver's side, and in
+# top-route-11 that was the full channel between the engines, from which legalization moved hold5775 166 um
+set beside_load 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          lappend loads $other
+        }
+      }
+    }
+  }
+  if {[llength $loads] == 1 && [lindex [[lindex $loads 0] getAvgXY] 0]} {
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    $inst setLocation $x $y
+    incr beside_load
+  }
+}
+puts "route_eco: $beside_load new hold buffers moved beside their one load"
+
 # Room for the new and resized cells: fill and decap cells within 20 um of each are removed, and the
 # other decap cells stay, since decap cells placed after routing break M1.b beside the router's Metal1
 set reach [expr {20 * [$block getDbUnitsPerMicron]}]

@@ -1,0 +1,184 @@
+# Spare clusters for metal-only ECOs, inserted after global placement, after the scan chains are stitched,
+# so that no spare joins a chain. Every input is tied low, the flop's reset too, so that a spare flop holds 0
+# and no spare output toggles. Gates and ties are dont_touch to keep them out of timing and hold repair. The
+# flop is left free, since a dont_touch flop stops the tree builder. Its clock goes on the given clock net, or,
+# without one, on a tie until clock_spare_flops hangs it on a leaf of the built tree. Sign-off's timer
+# counts an unclocked flop as an unconstrained register.
+
+set ::spare_kinds {
+  sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_2
+  sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_sdfrbpq_1
+}
+
+# each tie drives at most this many inputs, within the library's fanout limit of 8
+set ::spare_tie_loads 7
+
+proc insert_spare_clusters {radius_um {clock_net ""}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {25 * $dbu}]
+  set reach [expr {int($radius_um * $dbu / $bin)}]
+
+  # logic cells per 25 um bin
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match "*fill*" [$master getName]] || [string match "*decap*" [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / $bin}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+    dict incr occupied "$x $y"
+  }
+
+  # greedy cover: each cluster goes to the bin that covers most uncovered cells within the reach
+  set uncovered $occupied
+  set sites {}
+  while {[dict size $uncovered] > 0} {
+    set best_gain 0
+    set best_key ""
+    dict for {key count} $occupied {
+      lassign $key x y
+      set gain 0
+      for {set dx -$reach} {$dx <= $reach} {incr dx} {
+        set span [expr {$reach - abs($dx)}]
+        for {set dy -$span} {$dy <= $span} {incr dy} {
+          set near "[expr {$x + $dx}] [expr {$y + $dy}]"
+          if {[dict exists $uncovered $near]} {
+            incr gain [dict get $uncovered $near]
+          }
+        }
+      }
+      if {$gain > $best_gain} {
+        set best_gain $gain
+        set best_key $key
+      }
+    }
+    lappend sites $best_key
+    lassign $best_key x y
+    for {set dx -$reach} {$dx <= $reach} {incr dx} {
+      set span [expr {$reach - abs($dx)}]
+      for {set dy -$span} {$dy <= $span} {incr dy} {
+        dict unset uncovered "[expr {$x + $dx}] [expr {$y + $dy}]"
+      }
+    }
+  }
+
+  # clusters of three rows around the bin's centre; detailed placement legalizes them
+  set tie_master [$db findMaster sg13g2_tielo]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set untouchable {}
+  set cluster 0
+  foreach key $sites {
+    lassign $key x y
+    set x0 [expr {$x * $bin + $bin / 2 - 15 * $dbu}]
+    set y0 [expr {$y * $bin + $bin / 2 - $row_height}]
+    set tie_index 0
+    set tie_net ""
+    set tie_loads $::spare_tie_loads
+    set cell_index 0
+    foreach kind $::spare_kinds {
+      set master [$db findMaster $kind]
+      set inst [odb::dbInst_create $block $master "spare_${cluster}_${cell_index}"]
+      $inst setLocation [expr {$x0 + ($cell_index % 5) * 6 * $dbu}] [expr {$y0 + ($cell_index / 5) * $row_height}]
+      $inst setPlacementStatus PLACED
+      if {$kind ne "sg13g2_sdfrbpq_1"} {
+        lappend untouchable $inst
+      }
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {$clock_net ne "" && [$mterm getSigType] eq "CLOCK"} {
+          [$inst findITerm [$mterm getName]] connect $clock_net
+          continue
+        }
+        if {$tie_loads >= $::spare_tie_loads} {
+          set tie [odb::dbInst_create $block $tie_master "spare_${cluster}_tie${tie_index}"]
+          $tie setLocation [expr {$x0 + 30 * $dbu + $tie_index * 3 * $dbu}] [expr {$y0 + $row_height}]
+          $tie setPlacementStatus PLACED
+          set tie_net [odb::dbNet_create $block "spare_${cluster}_low${tie_index}"]
+          lappend untouchable $tie $tie_net
+          [$tie findITerm L_LO] connect $tie_net
+          incr tie_index
+          set tie_loads 0
+        }
+        [$inst findITerm [$mterm getName]] connect $tie_net
+        incr tie_loads
+      }
+      incr cell_index
+    }
+
+    # one tie high, for an input that an ECO must hold at 1
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "spare_${cluster}_tie${tie_index}"]
+    $tie setLocation [expr {$x0 + 30 * $dbu + $tie_index * 3 * $dbu}] [expr {$y0 + $row_height}]
+    $tie setPlacementStatus PLACED
+    lappend untouchable $tie
+    incr cluster
+  }
+
+  # dont_touch only once every pin is connected
+  global_connect
+  foreach object $untouchable {
+    $object setDoNotTouch 1
+  }
+  puts "spares: $cluster clusters of [llength $::spare_kinds] cells within ${radius_um} um of the logic"
+}
+
+# Each spare flop whose clock is still tied moves to the nearest of the given leaf nets that has room under
+# the fanout limit, so that it stands level with the registers there and adds no branch of its own
+proc clock_spare_flops {leaf_nets max_fanout} {
+  set block [ord::get_db_block]
+  set loads [dict create]
+  foreach net $leaf_nets {
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr count
+      }
+    }
+    dict set loads $net $count
+  }
+  set moved 0
+  set farthest 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_\d+$} [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {![string match spare_* [[$clock getNet] getName]]} {
+      continue
+    }
+    lassign [$clock getAvgXY] found x y
+    set nearest ""
+    set best inf
+    dict for {net count} $loads {
+      if {$count >= $max_fanout} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] found driver_x driver_y
+          set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+          if {$distance < $best} {
+            set best $distance
+            set nearest $net
+          }
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      error "clock_spare_flops: no leaf net with room for [$inst getName]"
+    }
+    $clock disconnect
+    $clock connect $nearest
+    dict incr loads $nearest
+    incr moved
+    set farthest [expr {max($farthest, $best)}]
+  }
+  puts [format "spares: %d spare flops on leaf nets, the farthest %.0f um from its leaf buffer" $moved \
+    [expr {$farthest / double([$block getDbUnitsPerMicron])}]]
+}
