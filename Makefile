@@ -4,7 +4,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all cases model-check bench bench-engine mutants engine-check-floorplan engine-early top-early early xcheck engine-clock-report top-clock-report flat-timing scan-shift board-timing ci signoff handoff clean
+.PHONY: all cases model-check bench bench-engine mutants engine-check-floorplan engine-early top-early early xcheck engine-clock-report top-clock-report flat-timing scan-shift board-timing ci signoff handoff clean eco-src eco-bench
 
 all: ci
 
@@ -12,6 +12,7 @@ include flow/dfe_engine.mk
 include flow/interlocka.mk
 include flow/board_timing.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # reference model and testbench cases
 cases:

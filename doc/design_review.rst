@@ -5,6 +5,7 @@ This table keeps the faults that were shown in the plan before design work began
 Rows 1 to 15 come from the first review of the plan and rows 16 to 18 from a second review of the same plan.
 Rows 19 to 25 come from a review of the floorplan, clock, scan and fill changes made for top-route-4, worked against its sign-off data.
 Rows 29 to 37 come from a review of the clock gating plan of release 1.1, worked from the requirements and the specification alone, and row 38 from the first sign-off bench run of its RTL.
+Rows 39 to 56 come from a review of the release 1.2 plan for spare cells and its metal-only ECO, worked from the requirements and that plan alone, before any base or ECO run.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +206,93 @@ Rows 29 to 37 come from a review of the clock gating plan of release 1.1, worked
      - serious
      - Fixed in the RTL: every gate is also open while its level is in reset and at the first edge after it, through a ``resetting`` register on each level's root.
      - the chip testbench on RTL and on both netlists from random starts
+   * - 39
+     - The plan said that a scan unload shows the complement of the register's value at all 8 bits of ECO 1. After the ECO, bit 5 stores its value and only bit 7 stores the complement, so a pattern set built on that map mispredicts 4 of the 8 positions.
+     - serious
+     - Corrected: the polarity at the 8 positions flips against release 1.1, bit 5 now unloading its value and bit 7 its complement. An unload right after reset is unchanged, since every flop still resets to 0.
+     - the scan capture test on the ECO'd netlists, and scan shift through every chain
+   * - 40
+     - ECO 2 cannot be told from release 1.1 by equivalence (both test controls low) nor by the shift test (``scan_en`` high), so a gate left on ``test_mode`` passes both.
+     - serious
+     - A scan capture test on the routed netlists holds each gate's ``GATE`` at 0 in turn and compares a load, capture and unload with the fault-free one. Every gate must be caught on the ECO'd layout.
+     - ``scripts/scan_capture`` on the base and the ECO'd netlists
+   * - 41
+     - The engine's metal fill lies in its final database, and rerouted ECO nets would cross it.
+     - serious
+     - The ECO removes the engine's fill on the five signal metals before routing and lays it again after, with the base's rules. The top's metal fill is laid on the chip GDS as before.
+     - sign-off drc on both ECO'd levels, and the frozen check
+   * - 42
+     - The plan listed the masks that the router happened to use, so the frozen layer check could never fail.
+     - serious
+     - The masks that may change are set before routing and listed in the ECO sign-off configurations. The rerouted nets' global routes stay on ``Metal2`` and ``Metal3``, but a trial on engine-route-8 showed that the detailed router also reroutes neighbours up to ``Metal5``, so the list is ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4``.
+     - sign-off frozen on both ECO'd levels, and the layer-by-layer GDS comparison
+   * - 43
+     - A used spare flop could take the reset of another domain, and it lies in no scan chain.
+     - serious
+     - A spare flop takes the reset of the register's own domain, and an ECO that uses one records it as a register outside the chains, with its reason. Neither change of release 1.2 uses a spare flop.
+     - sign-off crossings; the spare report lists the spare flops used
+   * - 44
+     - An unclocked spare flop is an unconstrained register for sign-off's timer, and at the top a spare flop on the clock root would get a branch of its own from clusters beside the pads while the skew stands at 0.577 ns of 0.6 ns.
+     - serious
+     - In the engine the spare flops join the clock port's net and the tree balances them. In the top they stay tied until the tree is built, and then join the nearest leaf net with room.
+     - sign-off constrained and clocks; ``scripts/clock_report.tcl`` skew on the base
+   * - 45
+     - Each change was assumed to need two spare inverters a bit without reading the base netlist.
+     - minor
+     - The ECO script reads each bit's D and Q nets from the base database and keeps every scan-only load on Q. The uniform inversion takes 16 inverters, which the clusters near ``cfg_regs`` must hold, else NAND or NOR gates with joined inputs.
+     - the ECO stage's log, the spare report, sign-off equiv
+   * - 46
+     - Equivalence needs the resynthesized netlist to store each changed bit in the same polarity as the ECO.
+     - minor
+     - ``files.synth`` is synthesized from the patched copy with the base's own synthesis settings, which store a reset-to-1 bit as its complement.
+     - sign-off equiv on the ECO'd top
+   * - 47
+     - The engine is placed twice and changed once, so a stale engine view at the top would hide the new ``scan_en`` path to the gates.
+     - minor
+     - The top's ECO and its sign-off read the ECO'd engine's views, LEF and GDS, and the top's frozen check covers the top, while the engine's covers the engine.
+     - sign-off of the ECO'd top, flat timing in ``shift``
+   * - 48
+     - A change needed in only one engine instance has no rule.
+     - minor
+     - It is made in the top around that instance's pins. Two engine masters with different metal are not planned.
+     - reading
+   * - 49
+     - A spare flop far from its clock leaf lengthens that leaf and eats hold margin.
+     - minor
+     - An ECO that takes a spare flop uses a leaf net of the wanted branch within 100 um.
+     - sign-off hold at fast, ``scripts/clock_report.tcl`` skew
+   * - 50
+     - A hold miss that the ECO creates at fast, for example an ``SCE`` moved onto a net near the root of the ``scan_en`` tree, cannot be repaired by the flow, since every repair adds a base-layer cell.
+     - minor
+     - The ECO stage runs no automatic repair. A miss is repaired with a spare delay cell placed in the path by connections, and setup at slow is checked again.
+     - sign-off slack in both modes at both corners, sign-off frozen
+   * - 51
+     - The choice of a ``scan_en`` net for each gate looked at fanout alone.
+     - minor
+     - A ``test_mode`` buffer that drives only ``SCE`` pins moves as a whole by its input. Other pins take the nearest ``scan_en`` net with room whose driver lies within 150 um.
+     - sign-off electrical, the ECO stage's log
+   * - 52
+     - Rerouted nets can break the antenna rule, and a diode is a base-layer cell.
+     - minor
+     - The ECO stage fails on any antenna violation, which is then repaired by routing.
+     - the ECO stage's antenna check, sign-off antenna
+   * - 53
+     - A spare whose pins the router cannot reach would stop the ECO.
+     - minor
+     - The ECO takes the same kind from the next cluster within the level's limit.
+     - the ECO stage's detailed routing report, sign-off drc and lvs
+   * - 54
+     - A cluster needs a logic 1 for a NAND used as an inverter or a forced select.
+     - minor
+     - Each cluster also holds one ``sg13g2_tiehi``.
+     - the spare report
+   * - 55
+     - Spares must stay out of the project's own counts of hold buffers, clock sinks and chains.
+     - minor
+     - Every spare is named ``spare_*``. The hold buffer figure counts the repair's ``hold*`` cells only, and the chain trace starts at the scan inputs, which reach no spare.
+     - ``scripts/clock_report.tcl`` and ``scripts/check_floorplan.tcl`` on the base
+   * - 56
+     - The distance rule does not say what is measured or at which stage.
+     - minor
+     - Distances are Manhattan, from each logic cell's centre to the centre of a full cluster, measured by ``scripts/spare_report.tcl`` on each level's final base database.
+     - the spare report on both base layouts

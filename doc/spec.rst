@@ -910,10 +910,11 @@ In ``shift`` the new paths run from the ``scan_en`` pad or pin to the gates' lat
 In ``func`` both ``scan_en`` and ``test_mode`` are low, so the gates see the same value as before.
 The engine is changed once and placed twice, so both instances take its ECO'd layout, and the top's ECO reads the ECO'd engine views.
 
-The ECO routes only the nets whose pins changed, on ``Metal1`` to ``Metal3`` and ``Via1`` and ``Via2``, and these five masks are set before routing.
-The ECO's sign-off configuration lists them in its ``[frozen]`` table, so a route on any other layer fails the check.
-No supply net changes shape on any layer, and the base layers and ``Metal4`` and above stay as they are.
-The engine's own metal fill on the five layers is removed and laid again after routing, and the top's metal fill is laid on the chip GDS as before.
+The ECO routes the nets whose pins changed, with their global routes on ``Metal2`` and ``Metal3``.
+The detailed router also reroutes untouched neighbours in the boxes where it repairs spacing, on any signal metal up to ``Metal5``, so the masks that may change are set before routing to ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4``.
+The ECO's sign-off configuration lists them in its ``[frozen]`` table, so a change on any other layer fails the check.
+No supply net changes shape on any layer, and the base layers and the two top metals stay as they are.
+The engine's own metal fill is removed and laid again after routing, and the top's metal fill is laid on the chip GDS as before.
 The ECO stage runs none of the flow's automatic repair, because each repair adds a base-layer cell.
 A hold miss that the ECO creates is repaired with a spare ``sg13g2_dlygate4sd3_1`` placed in the path by connections only, and a setup miss with a spare ``sg13g2_buf_4`` that takes over part of a net's load.
 An antenna violation on a rerouted net is repaired by routing, since a diode is a base-layer cell.

@@ -27,6 +27,7 @@ define engine_stage
 	fi
 endef
 
+.PHONY: engine-metal-eco engine-metal-eco-final engine-metal-eco-abstract engine-metal-eco-synth
 .PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-check engine-cts engine-global-route \
 	engine-route engine-hold-eco engine-final engine-abstract engine-abstract-placed engine-abstract-cts engine-image engine-routed-image
 
@@ -78,11 +79,11 @@ engine-abstract: engine-final
 
 ENGINE_VIEWS_CMD = $(call engine_views_cmd,final,abstract)
 
-# $(1) source stage (final, cts, placed), $(2) folder under the engine's build folder
+# $(1) source stage (final, cts, placed), $(2) folder under the engine's build folder, $(3) more flow settings
 define engine_views_cmd
 rm -rf $(ENGINE_WORK)/$(2).new && \
 	for corner in fast typ slow; do \
-	  $(ENGINE_ORFS) run RUN_SCRIPT=$(abspath flow/dfe_engine/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$(1)_$$corner \
+	  $(ENGINE_ORFS) $(3) run RUN_SCRIPT=$(abspath flow/dfe_engine/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$(1)_$$corner \
 	    VIEW_CORNER=$$corner ENGINE_VIEW_SOURCE=$(1) ENGINE_VIEWS=$(ENGINE_WORK)/$(2).new || exit 1; \
 	done && \
 	if [ -d $(ENGINE_WORK)/$(2) ]; then \
@@ -110,3 +111,30 @@ engine-routed-image: engine-final
 	QT_QPA_PLATFORM=offscreen ENGINE_IMAGE_DB=$(ENGINE_RESULTS)/6_final.odb ENGINE_IMAGE_WIRES=1 \
 	  ENGINE_IMAGE=$(ENGINE_WORK)/engine_routed_full.png openroad -no_init -exit flow/dfe_engine/image.tcl
 	convert $(ENGINE_WORK)/engine_routed_full.png -colors 32 $(ENGINE_WORK)/engine_routed.png
+
+# Release 1.2 ECO on the base's final database, as the flow variant eco. It needs the base's fill rules and
+# its SDC under the flow's own names
+ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/ihp-sg13g2/dfe_engine/eco
+ENGINE_ECO_ORFS = $(ENGINE_ORFS) FLOW_VARIANT=eco ECO_TCL=$(abspath flow/common/eco.tcl)
+
+engine-metal-eco: engine-final
+	$(call engine_stage,eco,$(ENGINE_RESULTS)/final.hash flow/dfe_engine/eco.tcl flow/common/eco.tcl,$(ENGINE_ECO_RESULTS)/6_1_fill.odb,$(ENGINE_ECO_CMD))
+
+ENGINE_ECO_CMD = rm -rf $(ENGINE_ECO_RESULTS) && mkdir -p $(ENGINE_ECO_RESULTS) && \
+	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_eco_base.odb && \
+	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/6_eco_base.sdc && \
+	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/5_route.sdc && \
+	cp $(ENGINE_RESULTS)/fill_engine.json $(ENGINE_ECO_RESULTS)/fill_engine.json && \
+	$(ENGINE_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/dfe_engine/eco.tcl) RUN_LOG_NAME_STEM=eco
+
+engine-metal-eco-final: engine-metal-eco
+	$(call engine_stage,eco_final,$(ENGINE_RESULTS)/eco.hash,$(ENGINE_ECO_RESULTS)/6_final.gds,$(ENGINE_ECO_ORFS) do-6_final.sdc do-6_report do-gds)
+
+engine-metal-eco-abstract: engine-metal-eco-final
+	$(call engine_stage,eco_abstract,$(ENGINE_RESULTS)/eco_final.hash flow/dfe_engine/abstract.tcl $(ENGINE_SDC),$(ENGINE_WORK)/abstract_eco/dfe_engine_slow.lib,$(call engine_views_cmd,final,abstract_eco,FLOW_VARIANT=eco))
+
+# the patched RTL, synthesized with the base's settings, is the netlist that the ECO'd engine is proved against
+ENGINE_ECO_RTL = $(addprefix build/eco/src/,$(ENGINE_RTL_FILES))
+
+engine-metal-eco-synth: eco-src
+	$(call engine_stage,eco_synth,$(ENGINE_ECO_RTL) $(ENGINE_SDC) $(ENGINE_CONFIG),$(ENGINE_WORK)/results/ihp-sg13g2/dfe_engine/eco_synth/1_2_yosys.v,$(ENGINE_ORFS) FLOW_VARIANT=eco_synth VERILOG_FILES="$(abspath $(ENGINE_ECO_RTL))" do-yosys-canonicalize do-yosys)

@@ -106,3 +106,60 @@ top-routed-image: top-final
 	QT_QPA_PLATFORM=offscreen TOP_IMAGE_DB=$(TOP_RESULTS)/6_final.odb TOP_IMAGE_WIRES=1 \
 	  TOP_IMAGE=$(TOP_BUILD)/top_routed_full.png openroad -no_init -exit $(TOP_ROOT)/flow/interlocka/image.tcl
 	convert $(TOP_BUILD)/top_routed_full.png -colors 32 $(TOP_BUILD)/top_routed.png
+
+# Release 1.2 ECO on the base's final database, as the flow variant eco, with the ECO'd engine's views and GDS
+TOP_METAL_ECO_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/interlocka/eco
+TOP_METAL_ECO_VIEWS = $(TOP_BUILD)/engine_views_eco
+TOP_METAL_ECO_ENGINE_GDS = $(TOP_ROOT)/build/dfe_engine/results/ihp-sg13g2/dfe_engine/eco/6_final.gds
+TOP_METAL_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
+  NUM_CORES=5 FLOW_VARIANT=eco ENGINE_VIEWS=$(TOP_METAL_ECO_VIEWS) ENGINE_GDS=$(TOP_METAL_ECO_ENGINE_GDS) \
+  ECO_TCL=$(TOP_ROOT)/flow/common/eco.tcl
+TOP_METAL_ECO_INPUTS = $(TOP_STAMPS)/final.sha256 $(TOP_CONFIG) $(TOP_ROOT)/flow/interlocka/eco.tcl \
+  $(TOP_ROOT)/flow/common/eco.tcl $(addprefix $(TOP_METAL_ECO_VIEWS)/dfe_engine,.lef _slow.lib _typ.lib _fast.lib)
+TOP_METAL_ECO_GDS = $(TOP_METAL_ECO_RESULTS)/6_final_filled.gds
+
+# $(1) stage, $(2) inputs, $(3) result, $(4) command
+define top_metal_eco_stage
+	@mkdir -p $(TOP_STAMPS)
+	@for f in $(2); do [ -f $$f ] || { echo "top-$(1): missing input $$f"; exit 1; }; done
+	@hash=$$(for f in $(2); do echo $${f#$(TOP_ROOT)/}; cat $$f; done | sha256sum | cut -d' ' -f1); \
+	if [ -f $(3) ] && [ "$$(cat $(TOP_STAMPS)/$(1).sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "top-$(1): inputs unchanged, keeping $(notdir $(3))"; \
+	else \
+	  rm -f $(TOP_STAMPS)/$(1).sha256 && $(4) && test -f $(3) && echo $$hash > $(TOP_STAMPS)/$(1).sha256; \
+	fi
+endef
+
+.PHONY: top-metal-eco-views top-metal-eco top-metal-eco-final top-metal-eco-gds
+
+top-metal-eco-views:
+	$(TOP_ROOT)/flow/interlocka/engine_views.py $(TOP_ROOT)/build/dfe_engine/abstract_eco $(TOP_METAL_ECO_VIEWS)
+
+top-metal-eco: top-final top-metal-eco-views
+	$(call top_metal_eco_stage,metal_eco,$(TOP_METAL_ECO_INPUTS),$(TOP_METAL_ECO_RESULTS)/6_1_fill.odb,\
+	  rm -rf $(TOP_METAL_ECO_RESULTS) && mkdir -p $(TOP_METAL_ECO_RESULTS) && \
+	  cp $(TOP_RESULTS)/6_final.odb $(TOP_METAL_ECO_RESULTS)/6_eco_base.odb && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_METAL_ECO_RESULTS)/6_eco_base.sdc && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_METAL_ECO_RESULTS)/5_route.sdc && \
+	  $(TOP_METAL_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/interlocka/eco.tcl RUN_LOG_NAME_STEM=eco)
+
+top-metal-eco-final: top-metal-eco
+	$(call top_metal_eco_stage,metal_eco_final,$(TOP_STAMPS)/metal_eco.sha256,$(TOP_METAL_ECO_RESULTS)/6_final.odb,\
+	  $(TOP_METAL_ECO_ORFS) do-6_final.sdc do-6_report)
+
+top-metal-eco-gds: top-metal-eco-final
+	$(call top_metal_eco_stage,metal_eco_gds,$(TOP_STAMPS)/metal_eco_final.sha256 $(TOP_METAL_ECO_ENGINE_GDS) \
+	  $(addprefix $(TOP_ROOT)/flow/interlocka/,finish_gds.sh activ_fill.py),$(TOP_METAL_ECO_GDS),\
+	  $(TOP_METAL_ECO_ORFS) GDS_ALLOW_EMPTY='RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' do-gds && \
+	  $(TOP_ROOT)/flow/interlocka/finish_gds.sh $(TOP_METAL_ECO_RESULTS)/6_final.gds \
+	    $$$$(sed -n 's/^TOP_DIE_SIDE = //p' $(TOP_CONFIG)) $(TOP_METAL_ECO_GDS))
+
+# the patched RTL, synthesized with the base's settings, is the netlist that the ECO'd top is proved against
+TOP_METAL_ECO_RTL = $(patsubst $(TOP_ROOT)/%,$(TOP_ROOT)/build/eco/src/%,$(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v $(TOP_ROOT)/rtl/common/*.v)))
+
+.PHONY: top-metal-eco-synth
+top-metal-eco-synth: eco-src top-metal-eco-views
+	$(call top_metal_eco_stage,metal_eco_synth,$(TOP_METAL_ECO_RTL) $(TOP_CONFIG) $(TOP_ROOT)/constraints/interlocka.sdc \
+	  $(addprefix $(TOP_METAL_ECO_VIEWS)/dfe_engine,.lef _slow.lib _typ.lib _fast.lib),\
+	  $(TOP_BUILD)/results/ihp-sg13g2/interlocka/eco_synth/1_2_yosys.v,\
+	  $(TOP_ORFS) FLOW_VARIANT=eco_synth ENGINE_VIEWS=$(TOP_METAL_ECO_VIEWS) VERILOG_FILES="$(TOP_METAL_ECO_RTL)" do-yosys-canonicalize do-yosys)

@@ -1,0 +1,280 @@
+# Metal-only ECO edits on a routed database: pins move between nets and spares are connected, and no cell is
+# added, removed, moved or resized. Every net whose pins change goes into ::eco_touched for rerouting.
+
+set ::eco_touched [dict create]
+set ::eco_spares_used {}
+set ::eco_max_fanout 8
+
+proc eco_touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::eco_touched [$net getName] $net
+  }
+}
+
+proc eco_input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_is_buffer {inst} {
+  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+}
+
+# Moves one input pin to another net. Tie nets and spares are dont_touch, which blocks every edit, so the
+# flag is lifted for the edit and set again after it.
+proc eco_move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set held {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  eco_touch $old
+  $iterm disconnect
+  $iterm connect $net
+  eco_touch $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+# nets of a buffer tree, from its root down
+proc eco_buffer_tree {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [eco_input_loads $net] {
+      set inst [$iterm getInst]
+      if {[eco_is_buffer $inst]} {
+        set output [eco_driver_of_inst $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc eco_driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the nearest net of a list whose driver lies within reach_um of a point and which has room for one load
+proc eco_nearest_net {nets x y reach_um} {
+  set reach [expr {$reach_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set nearest NULL
+  set best inf
+  foreach net $nets {
+    if {[llength [eco_input_loads $net]] >= $::eco_max_fanout} {
+      continue
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      set bterm [lindex [$net getBTerms] 0]
+      if {$bterm eq ""} {
+        continue
+      }
+      lassign [$bterm getFirstPinLocation] found driver_x driver_y
+    } else {
+      lassign [$driver getAvgXY] found driver_x driver_y
+    }
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance <= $reach && $distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  return $nearest
+}
+
+# ECO 2: every clock gate's SCE leaves the test_mode tree for the scan_en tree. A test_mode buffer that
+# drives only SCE pins moves as a whole, by its input, so that its wiring to the gates stays.
+proc eco_gate_test_enables {scan_en_root test_mode_root} {
+  set scan_nets [eco_buffer_tree $scan_en_root]
+  set test_nets [eco_buffer_tree $test_mode_root]
+  set moved_buffers 0
+  set moved_pins 0
+  set done [dict create]
+  foreach net [lrange $test_nets 1 end] {
+    set loads [eco_input_loads $net]
+    set all_gates [expr {[llength $loads] > 0}]
+    foreach iterm $loads {
+      if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1" || [[$iterm getMTerm] getName] ne "SCE"} {
+        set all_gates 0
+      }
+    }
+    if {!$all_gates} {
+      continue
+    }
+    set buffer [[eco_driver $net] getInst]
+    set input [$buffer findITerm A]
+    lassign [$input getAvgXY] found x y
+    set target [eco_nearest_net $scan_nets $x $y 150]
+    if {$target eq "NULL"} {
+      continue
+    }
+    eco_move_pin $input $target
+    incr moved_buffers
+    foreach iterm $loads {
+      dict set done [[$iterm getInst] getName] 1
+    }
+    puts "eco: [$buffer getName] and its [llength $loads] gates onto [$target getName]"
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [dict exists $done [$inst getName]]} {
+      continue
+    }
+    set enable [$inst findITerm SCE]
+    if {[lsearch -exact $test_nets [$enable getNet]] < 0} {
+      error "eco: [$inst getName] SCE is on [[$enable getNet] getName], outside the test_mode tree"
+    }
+    lassign [$enable getAvgXY] found x y
+    set target [eco_nearest_net $scan_nets $x $y 150]
+    if {$target eq "NULL"} {
+      error "eco: no scan_en net with room within 150 um of [$inst getName]"
+    }
+    eco_move_pin $enable $target
+    incr moved_pins
+    puts "eco: [$inst getName] SCE onto [$target getName]"
+  }
+  puts "eco: gate test enables on scan_en, $moved_buffers buffers and $moved_pins single pins moved"
+}
+
+# the nearest unused spare of one of the given kinds, which is then taken
+proc eco_take_spare {kinds x y} {
+  set nearest NULL
+  set best inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_\d+_\d+$} [$inst getName]] || [[$inst getMaster] getName] ni $kinds
+        || [lsearch -exact $::eco_spares_used [$inst getName]] >= 0} {
+      continue
+    }
+    lassign [$inst getLocation] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  if {$nearest eq "NULL"} {
+    error "eco: no spare of [join $kinds {, }] left"
+  }
+  lappend ::eco_spares_used [$nearest getName]
+  puts [format "eco: spare %s (%s) taken, %.0f um away" [$nearest getName] [[$nearest getMaster] getName] \
+    [expr {$best / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+  return $nearest
+}
+
+# a spare inverter with its input on a net, driving a new net
+proc eco_inverter {input_net x y name} {
+  set spare [eco_take_spare {sg13g2_inv_2} $x $y]
+  eco_move_pin [$spare findITerm A] $input_net
+  set output [odb::dbNet_create [ord::get_db_block] $name]
+  [$spare findITerm Y] connect $output
+  eco_touch $output
+  return $output
+}
+
+# true where a load only passes scan data: an SCD pin, or a buffer or delay cell whose loads all do
+proc eco_scan_only {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    return [expr {[[$iterm getMTerm] getName] eq "SCD"}]
+  }
+  if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+    return 0
+  }
+  set output [eco_driver_of_inst $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set loads [eco_input_loads [$output getNet]]
+  if {![llength $loads]} {
+    return 0
+  }
+  foreach load $loads {
+    if {![eco_scan_only $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# ECO 1: a register bit changes its reset value by storing the other polarity, with a spare inverter at D
+# and one between Q and its functional loads. The scan path stays on Q, so the chain does not invert.
+proc eco_flip_polarity {flop_name} {
+  set block [ord::get_db_block]
+  set flop [$block findInst $flop_name]
+  if {$flop eq "NULL"} {
+    error "eco: no register $flop_name"
+  }
+  lassign [$flop getLocation] x y
+  set data [$flop findITerm D]
+  set output [$flop findITerm Q]
+  set data_net [$data getNet]
+  set output_net [$output getNet]
+  set stem [regsub -all {[^A-Za-z0-9]+} [regsub {\$.*} $flop_name ""] _]
+
+  set inverted_data [eco_inverter $data_net $x $y eco_${stem}_d]
+  eco_move_pin $data $inverted_data
+
+  set functional {}
+  foreach load [eco_input_loads $output_net] {
+    if {![eco_scan_only $load]} {
+      lappend functional $load
+    }
+  }
+  set inverted_output [eco_inverter $output_net $x $y eco_${stem}_q]
+  foreach load $functional {
+    eco_move_pin $load $inverted_output
+  }
+  puts "eco: $flop_name stores the other polarity, [llength $functional] functional loads behind its Q inverter"
+}
+
+# Reroutes every touched net on the ECO's layers only. The stage must have started incremental global
+# routing before its first edit.
+proc eco_route {top_layer reports} {
+  foreach net [dict values $::eco_touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $::eco_touched] nets rerouted"
+  # The guides of the rerouted nets end at the top layer. The router itself keeps the flow's range, since
+  # it stops on the untouched nets' guides above a lower top layer (DRT-0155).
+  set_routing_layers -signal Metal2-$top_layer
+  global_route -end_incremental
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [check_antennas -report_file $reports/eco_antennas.rpt]
+  if {$violations > 0} {
+    error "eco: $violations antenna violations after rerouting, see $reports/eco_antennas.rpt"
+  }
+}

@@ -1,0 +1,35 @@
+# Release 1.2 ECO on the base's routed top: the training registers reset to 128 symbols (ECO 1) and every
+# clock gate's SCE moves onto scan_en (ECO 2), by spares and connections only
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_base.odb 6_eco_base.sdc
+set block [ord::get_db_block]
+source $::env(ECO_TCL)
+
+global_route -start_incremental
+
+# ECO 1: 32 has bit 5 set and 128 bit 7, so those two bits of each register change their reset value
+set flipped 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_cfg_regs\.(rec_)?train_(head|tail)\[(5|7)\]\$} $name]} {
+    eco_flip_polarity [$inst getName]
+    incr flipped
+  }
+}
+if {$flipped != 8} {
+  error "eco: found $flipped of the 8 training register bits"
+}
+
+# ECO 2
+set scan_en [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+eco_gate_test_enables $scan_en $test_mode
+
+# guides of the rerouted nets up to Metal3
+eco_route Metal3 $::env(REPORTS_DIR)
+puts "eco: spares used [join $::eco_spares_used]"
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
