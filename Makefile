@@ -4,7 +4,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all cases model-check bench bench-engine mutants engine-check-floorplan engine-early top-early early xcheck engine-clock-report top-clock-report flat-timing scan-shift board-timing ci signoff handoff clean eco-src eco-bench
+.PHONY: all cases model-check bench bench-engine mutants engine-check-floorplan engine-early top-early early xcheck engine-clock-report top-clock-report flat-timing scan-shift scan-capture board-timing ci signoff handoff clean eco-src eco-bench
 
 all: ci
 
@@ -71,6 +71,10 @@ flat-timing:
 scan-shift:
 	scripts/scan_shift/run.sh dfe_engine
 	scripts/scan_shift/run.sh interlocka
+
+# SCAN_CAPTURE_ARGS=--report-only for the release 1.1 layout, whose gates are open in capture
+scan-capture:
+	scripts/scan_capture/run.sh $(SCAN_CAPTURE_ARGS)
 
 ci:
 	bash scripts/ci.sh

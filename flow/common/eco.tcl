@@ -165,7 +165,7 @@ proc eco_gate_test_enables {scan_en_root test_mode_root} {
   puts "eco: gate test enables on scan_en, $moved_buffers buffers and $moved_pins single pins moved"
 }
 
-# the nearest unused spare of one of the given kinds, which is then taken
+# the nearest unused spare of one of the given kinds, which is then taken and loses its dont_touch
 proc eco_take_spare {kinds x y} {
   set nearest NULL
   set best inf
@@ -185,6 +185,7 @@ proc eco_take_spare {kinds x y} {
     error "eco: no spare of [join $kinds {, }] left"
   }
   lappend ::eco_spares_used [$nearest getName]
+  $nearest setDoNotTouch 0
   puts [format "eco: spare %s (%s) taken, %.0f um away" [$nearest getName] [[$nearest getMaster] getName] \
     [expr {$best / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
   return $nearest
