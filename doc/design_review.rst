@@ -224,7 +224,7 @@ Rows 39 to 56 come from a review of the release 1.2 plan for spare cells and its
    * - 42
      - The plan listed the masks that the router happened to use, so the frozen layer check could never fail.
      - serious
-     - The masks that may change are set before routing and listed in the ECO sign-off configurations. The rerouted nets' global routes stay on ``Metal2`` and ``Metal3``, but a trial on engine-route-8 showed that the detailed router also reroutes neighbours up to ``Metal5``, so the list is ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4``.
+     - The masks that may change are set before routing and listed in the ECO sign-off configurations. The rerouted nets' global routes stay on ``Metal2`` and ``Metal3``, but a trial on engine-route-8 showed that the detailed router also reroutes neighbours up to ``Metal5``, so ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4`` may change and the frozen table holds the base layers and ``TopVia1`` to ``TopMetal2``.
      - sign-off frozen on both ECO'd levels, and the layer-by-layer GDS comparison
    * - 43
      - A used spare flop could take the reset of another domain, and it lies in no scan chain.

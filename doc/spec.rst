@@ -912,7 +912,7 @@ The engine is changed once and placed twice, so both instances take its ECO'd la
 
 The ECO routes the nets whose pins changed, with their global routes on ``Metal2`` and ``Metal3``.
 The detailed router also reroutes untouched neighbours in the boxes where it repairs spacing, on any signal metal up to ``Metal5``, so the masks that may change are set before routing to ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4``.
-The ECO's sign-off configuration lists them in its ``[frozen]`` table, so a change on any other layer fails the check.
+The ECO's sign-off configuration freezes the base layers and the layers above ``Metal5`` (``TopVia1`` to ``TopMetal2``) in its ``[frozen]`` table, so a change on any of them fails the check.
 No supply net changes shape on any layer, and the base layers and the two top metals stay as they are.
 The engine's own metal fill is removed and laid again after routing, and the top's metal fill is laid on the chip GDS as before.
 The ECO stage runs none of the flow's automatic repair, because each repair adds a base-layer cell.

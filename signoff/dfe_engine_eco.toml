@@ -53,11 +53,12 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"
 
 # The ECO changes connections only, on the base with spares. The detailed router reroutes untouched
-# neighbours too, on every signal metal up to Metal5, so those metals and their vias may change
+# neighbours too, on every signal metal up to Metal5, so those metals and their vias may change and only
+# the top metals stay frozen with the base layers
 [frozen]
 start = "build/dfe_engine/results/ihp-sg13g2/dfe_engine/base/6_final.odb"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.2 metal-only ECO on the base layers with spares"
 
 # release 1.2 power target, at most about 2% over release 1.1's 13.98 mW on the workload at typical, for the spares and the ECO

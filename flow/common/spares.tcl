@@ -14,15 +14,18 @@ set ::spare_kinds {
 # each tie drives at most this many inputs, within the library's fanout limit of 8
 set ::spare_tie_loads 7
 
-proc insert_spare_clusters {radius_um {clock_net ""}} {
+# max_utilization leaves out bins fuller than that share of their area, for a level whose channels
+# must keep room for later repair
+proc insert_spare_clusters {radius_um {clock_net ""} {max_utilization ""}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set bin [expr {25 * $dbu}]
   set reach [expr {int($radius_um * $dbu / $bin)}]
 
-  # logic cells per 25 um bin
+  # logic cells and their area per 25 um bin
   set occupied [dict create]
+  set used_area [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [string match "*fill*" [$master getName]] || [string match "*decap*" [$master getName]]} {
@@ -32,6 +35,11 @@ proc insert_spare_clusters {radius_um {clock_net ""}} {
     set x [expr {([$box xMin] + [$box xMax]) / 2 / $bin}]
     set y [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
     dict incr occupied "$x $y"
+    dict incr used_area "$x $y" [expr {[$box getDX] * [$box getDY]}]
+  }
+  set candidates $used_area
+  if {$max_utilization ne ""} {
+    set candidates [dict filter $used_area script {key area} {expr {$area <= $max_utilization * $bin * $bin}}]
   }
 
   # greedy cover: each cluster goes to the bin that covers most uncovered cells within the reach
@@ -40,7 +48,7 @@ proc insert_spare_clusters {radius_um {clock_net ""}} {
   while {[dict size $uncovered] > 0} {
     set best_gain 0
     set best_key ""
-    dict for {key count} $occupied {
+    dict for {key area} $candidates {
       lassign $key x y
       set gain 0
       for {set dx -$reach} {$dx <= $reach} {incr dx} {
@@ -56,6 +64,9 @@ proc insert_spare_clusters {radius_um {clock_net ""}} {
         set best_gain $gain
         set best_key $key
       }
+    }
+    if {$best_key eq ""} {
+      error "spares: [dict size $uncovered] bins of logic lie beyond ${radius_um} um of every bin under [expr {100 * $max_utilization}]% utilization"
     }
     lappend sites $best_key
     lassign $best_key x y

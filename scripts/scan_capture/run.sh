@@ -31,7 +31,7 @@ mkdir -p "$build"
 rm -rf "$build/obj" "$build/faults" "$build"/*.log "$build"/*.txt "$build"/*.out "$build"/*.hex
 
 # chains and gates, traced in the netlists
-# 18 gates in each engine and 11 in the top
+# 18 gates in each engine and 11 in the top, the RTL's; timing repair may add clones of a gate
 expected=47
 patterns=192
 python3 "$here/capture_bench.py" --top interlocka --chains 4 --patterns $patterns --seed 12 \
@@ -39,7 +39,8 @@ python3 "$here/capture_bench.py" --top interlocka --chains 4 --patterns $pattern
 [ "${PIPESTATUS[0]}" -eq 0 ] || exit 1
 count=$(wc -l < "$build/gates.txt")
 [ "$count" -gt 0 ] || fail "no clock gate found in the netlists"
-[ "$count" -eq "$expected" ] || fail "$count clock gates in the netlists, $expected expected"
+[ "$count" -ge "$expected" ] || fail "$count clock gates in the netlists, at least $expected expected"
+[ "$count" -eq "$expected" ] || echo "note: $count clock gates, $((count - expected)) more than the RTL's: $(grep clone "$build/gates.txt" | tr '\n' ' ')"
 
 # kit cells as models from their Liberty; memories are black boxes, idle in test mode
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
