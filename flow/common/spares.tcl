@@ -139,57 +139,114 @@ proc insert_spare_clusters {radius_um {clock_net ""} {max_utilization ""}} {
   puts "spares: $cluster clusters of [llength $::spare_kinds] cells within ${radius_um} um of the logic"
 }
 
-# Each spare flop whose clock is still tied moves to the nearest of the given leaf nets that has room under
-# the fanout limit, so that it stands level with the registers there and adds no branch of its own
-proc clock_spare_flops {leaf_nets max_fanout} {
+# leaf nets of the built tree: clock nets that a tree buffer drives into register clock pins. gated leaves lie
+# below a clock gate
+proc clock_leaf_nets {} {
+  set leaves {}
+  set gated {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$driver eq "" || $registers == 0 || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lappend leaves $net
+    while {[regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      set input [[$driver findITerm A] getNet]
+      set driver ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+    }
+    if {$driver ne "" && [[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend gated $net
+    }
+  }
+  return [list $leaves $gated]
+}
+
+# Each spare flop whose clock is still tied moves to the nearest leaf net that has room under the fanout limit,
+# so that it stands level with the registers there and adds no branch of its own. A gated leaf within reach_um
+# comes first.
+proc clock_spare_flops {max_fanout reach_um} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [clock_leaf_nets] leaves gated
   set loads [dict create]
-  foreach net $leaf_nets {
+  foreach net $leaves {
     set count 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         incr count
       }
     }
-    dict set loads $net $count
+    dict set loads [$net getName] $count
   }
   set moved 0
+  set on_gated 0
   set farthest 0
   foreach inst [$block getInsts] {
     if {![regexp {^spare_\d+_\d+$} [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
       continue
     }
     set clock [$inst findITerm CLK]
-    if {![string match spare_* [[$clock getNet] getName]]} {
+    set tie [$clock getNet]
+    if {![string match spare_* [$tie getName]]} {
       continue
     }
     lassign [$clock getAvgXY] found x y
     set nearest ""
-    set best inf
-    dict for {net count} $loads {
-      if {$count >= $max_fanout} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lassign [$iterm getAvgXY] found driver_x driver_y
-          set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-          if {$distance < $best} {
-            set best $distance
-            set nearest $net
+    foreach choice [list $gated $leaves] {
+      set best inf
+      foreach net $choice {
+        if {[dict get $loads [$net getName]] >= $max_fanout} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $best} {
+              set best $distance
+              set nearest $net
+            }
           }
         }
       }
+      if {$nearest ne "" && ($choice eq $leaves || $best <= $reach_um * $dbu)} {
+        break
+      }
+      set nearest ""
     }
     if {$nearest eq ""} {
       error "clock_spare_flops: no leaf net with room for [$inst getName]"
     }
+    if {[lsearch -exact $gated $nearest] >= 0} {
+      incr on_gated
+    }
+    $tie setDoNotTouch 0
     $clock disconnect
     $clock connect $nearest
-    dict incr loads $nearest
+    $tie setDoNotTouch 1
+    dict incr loads [$nearest getName]
     incr moved
     set farthest [expr {max($farthest, $best)}]
   }
-  puts [format "spares: %d spare flops on leaf nets, the farthest %.0f um from its leaf buffer" $moved \
-    [expr {$farthest / double([$block getDbUnitsPerMicron])}]]
+  puts [format "spares: %d spare flops on leaf nets, %d of them gated, the farthest %.0f um from its leaf buffer" \
+    $moved $on_gated [expr {$farthest / double($dbu)}]]
 }

@@ -42,6 +42,7 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set setup_log [utl::teeStringEnd]
 set section ""
 set unstitched 0
+set spare_flops 0
 foreach line [split $setup_log "\n"] {
   if {[regexp {^Warning: (.*)$} $line -> section]} {
     continue
@@ -58,10 +59,18 @@ foreach line [split $setup_log "\n"] {
     incr unstitched
     continue
   }
+  if {[string match "*unclocked*" $section] && $inst ne "NULL" && [regexp {^spare_\d+_\d+$} [$inst getName]]
+      && $pin_name eq "CLK" && [string match spare_* [[[$inst findITerm CLK] getNet] getName]]} {
+    incr spare_flops
+    continue
+  }
   fail "check_setup: $section $name"
 }
 if {$unstitched > 0} {
   puts "note: $unstitched unconnected scan pins (SCD, SCE) are left to scan stitching and not judged here"
+}
+if {$spare_flops > 0} {
+  puts "note: $spare_flops spare flops keep their clock on a tie until the tree is built, and are not judged here"
 }
 
 # sign-off modes, read after the checks above so that their case analysis leaves the flow mode alone

@@ -45,6 +45,8 @@ export PDN_TCL = $(ENGINE_FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export SLEW_MARGIN = 15
+# engine-route-9 left an SRAM output at 68 fF against 64 once extracted
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW_DIR)/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW_DIR)/connect.tcl

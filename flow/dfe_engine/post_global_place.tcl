@@ -1,7 +1,8 @@
 set hooks [file dirname [info script]]
 source $hooks/port_drive.tcl
 
-# spares within 112 um of the logic, from 150 um less the 25 um bins and legalization. The spare flops go on
-# the clock port's net with the free-running registers, and the tree balances them
+# Spares within 112 um of the logic, from 150 um less the 25 um bins and legalization. With the spare flops
+# on the clock port's net, the tree built branches for them and the engine drew 0.47 mW more on the workload
+# (14.45 mW against 13.98), so they wait on a tie and join a leaf once the tree is built (post_cts.tcl).
 source $hooks/../common/spares.tcl
-insert_spare_clusters 112 [[[ord::get_db_block] findBTerm clk] getNet]
+insert_spare_clusters 112

@@ -120,19 +120,8 @@ foreach pin $::macro_clock_pins {
 }
 
 # spare flops, tied until now so that the tree builder gave them no branch of their own
-# (their tie nets are dont_touch, which blocks the move)
 source [file dirname [info script]]/../common/spares.tcl
-set spare_ties {}
-foreach net [$block getNets] {
-  if {[string match spare_*_low* [$net getName]]} {
-    $net setDoNotTouch 0
-    lappend spare_ties $net
-  }
-}
-clock_spare_flops [lmap leaf $leaf_buffers {[$leaf findITerm X] getNet}] $max_fanout
-foreach net $spare_ties {
-  $net setDoNotTouch 1
-}
+clock_spare_flops $max_fanout 150
 
 # Each engine's clock passes its gate and then a sg13g2_buf_16 beside its pin. The gate is fed from the
 # first net up the tree that lies the engine's internal insertion, the buffer and the gate ahead of the
