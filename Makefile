@@ -4,7 +4,12 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all cases model-check bench bench-engine mutants engine-check-floorplan engine-early top-early early xcheck engine-clock-report top-clock-report flat-timing scan-shift scan-capture board-timing ci signoff handoff clean eco-src eco-bench
+# layouts and sign-off runs that the own checks, the generated documents and the hand-off read: base, or eco
+# for the release 1.2 metal-only ECO
+RELEASE_VARIANT ?= base
+export RELEASE_VARIANT
+
+.PHONY: all cases model-check bench bench-engine mutants engine-check-floorplan engine-early top-early early xcheck engine-clock-report top-clock-report flat-timing scan-shift scan-capture idle-power board-timing ci signoff signoff-base handoff clean eco-src eco-bench
 
 all: ci
 
@@ -13,6 +18,21 @@ include flow/interlocka.mk
 include flow/board_timing.mk
 include flow/handoff.mk
 include flow/eco.mk
+
+# folders of the variant
+ifeq ($(RELEASE_VARIANT),base)
+RELEASE_ENGINE_RESULTS = $(ENGINE_RESULTS)
+RELEASE_TOP_RESULTS = $(TOP_RESULTS)
+RELEASE_ENGINE_VIEWS = $(ENGINE_WORK)/abstract
+RELEASE_SUFFIX =
+else ifeq ($(RELEASE_VARIANT),eco)
+RELEASE_ENGINE_RESULTS = $(ENGINE_ECO_RESULTS)
+RELEASE_TOP_RESULTS = $(TOP_METAL_ECO_RESULTS)
+RELEASE_ENGINE_VIEWS = $(ENGINE_WORK)/abstract_eco
+RELEASE_SUFFIX = _eco
+else
+$(error RELEASE_VARIANT is '$(RELEASE_VARIANT)', and must be base or eco)
+endif
 
 # reference model and testbench cases
 cases:
@@ -60,10 +80,10 @@ xcheck:
 CLOCK_CORNER ?= slow
 
 engine-clock-report:
-	scripts/clock_report.tcl dfe_engine $(ENGINE_RESULTS)/6_final.odb -spef $(ENGINE_RESULTS)/6_final.spef -corner $(CLOCK_CORNER)
+	scripts/clock_report.tcl dfe_engine $(RELEASE_ENGINE_RESULTS)/6_final.odb -spef $(RELEASE_ENGINE_RESULTS)/6_final.spef -corner $(CLOCK_CORNER)
 
 top-clock-report:
-	scripts/clock_report.tcl interlocka $(TOP_RESULTS)/6_final.odb -spef $(TOP_RESULTS)/6_final.spef -corner $(CLOCK_CORNER)
+	scripts/clock_report.tcl interlocka $(RELEASE_TOP_RESULTS)/6_final.odb -spef $(RELEASE_TOP_RESULTS)/6_final.spef -corner $(CLOCK_CORNER)
 
 flat-timing:
 	rc=0; for corner in slow fast; do for mode in func shift; do scripts/flat_timing.tcl $$corner $$mode || rc=1; done; done; exit $$rc
@@ -71,6 +91,12 @@ flat-timing:
 scan-shift:
 	scripts/scan_shift/run.sh dfe_engine
 	scripts/scan_shift/run.sh interlocka
+
+# power over the idle window of the workload, the engine first, whose idle figure replaces its whole-run one
+idle-power:
+	signoff run signoff/dfe_engine$(RELEASE_SUFFIX)_idle.toml --only power --out build/signoff/dfe_engine$(RELEASE_SUFFIX)_idle
+	signoff run signoff/interlocka$(RELEASE_SUFFIX)_idle.toml --only power --out build/signoff/interlocka$(RELEASE_SUFFIX)_idle
+	scripts/idle_power.py
 
 # SCAN_CAPTURE_ARGS=--report-only for the release 1.1 layout, whose gates are open in capture
 scan-capture:
@@ -82,7 +108,11 @@ ci:
 # Both levels to GDS, then sign-off and the project's own checks on the layouts. Runs outside CI, and
 # goes on after a failed step so that every check reports; the build folder should start empty for a release.
 signoff:
-	bash scripts/signoff.sh
+	bash scripts/signoff.sh release
+
+# the base layouts with spares, signed off on their own
+signoff-base:
+	bash scripts/signoff.sh base
 
 clean:
 	rm -rf build/*

@@ -8,7 +8,8 @@ exec env CHECK_FLOORPLAN_ARGS="$*" CHECK_FLOORPLAN_ROOT="$(cd "$(dirname "$0")/.
 # beside DATABASE unless -floorplan names it). -scan says how far scan has come at this level: none skips
 # the scan items and says so, replaced (the default) requires every flop to be a scan flop, and stitched
 # also traces each chain from its scan_in to its scan_out, so that an unstitched chain fails only once
-# stitching is part of the flow.
+# stitching is part of the flow. With RELEASE_VARIANT=eco, DATABASE is still the base's, and the ECO'd
+# final database in the eco folder beside it is checked in its place.
 
 set arguments [expr {[info exists ::env(CHECK_FLOORPLAN_ARGS)] ? $::env(CHECK_FLOORPLAN_ARGS) : {}}]
 set root [expr {[info exists ::env(CHECK_FLOORPLAN_ROOT)] ? $::env(CHECK_FLOORPLAN_ROOT) : [pwd]}]
@@ -32,6 +33,23 @@ if {$level ni {interlocka dfe_engine} || $database eq "" || $scan_stage ni {none
 }
 if {$floorplan_database eq ""} {
   set floorplan_database [file join [file dirname $database] 2_1_floorplan.odb]
+}
+
+# The metal-only ECO keeps the base's floorplan and placement and writes no database before its final one,
+# so the utilization is still that of the base's first floorplan.
+set variant [expr {[info exists ::env(RELEASE_VARIANT)] ? $::env(RELEASE_VARIANT) : "base"}]
+if {$variant eq "eco"} {
+  if {[file tail [file dirname $database]] ne "base"} {
+    puts "FAIL database: $database is not in a base results folder, so it has no eco folder beside it"
+    puts "CHECK FLOORPLAN FAIL $level"
+    exit 1
+  }
+  set database [file join [file dirname [file dirname $database]] eco 6_final.odb]
+  puts "eco: $database, first floorplan $floorplan_database"
+} elseif {$variant ne "base"} {
+  puts "FAIL variant: RELEASE_VARIANT is $variant, not base or eco"
+  puts "CHECK FLOORPLAN FAIL $level"
+  exit 1
 }
 
 set failures 0
@@ -441,10 +459,13 @@ proc output_net {inst} {
 # the next element of a chain after a net: a breadth-first search through buffers, inverters, delay cells,
 # lockup latches and AND or NAND gates (the top holds each scan_out low outside test mode), since a flop's output may also feed functional buffers and repair may have buffered
 # the scan path. A scan input (SCD) is driven by one chain element only, so any found in this tree is the
-# successor. Returns the kind (flop, engine, pad, port or none), the instance or name, and the net after it
+# successor. Returns the kind (flop, engine, pad, port or none), the instance or name, and the net after it.
+# A pad or port ends the chain only when no scan input is found. After routing, the hold buffers on the scan
+# path can put the next SCD deeper than a pad that the same flop drives (a status register at the top).
 proc chain_successor {net} {
   set queue [list $net]
   set seen [dict create]
+  set ending [list none "" NULL]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -453,8 +474,8 @@ proc chain_successor {net} {
     }
     dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        return [list port [$bterm getName] NULL]
+      if {[$bterm getIoType] eq "OUTPUT" && [lindex $ending 0] eq "none"} {
+        set ending [list port [$bterm getName] NULL]
       }
     }
     foreach iterm [$net getITerms] {
@@ -469,13 +490,15 @@ proc chain_successor {net} {
       } elseif {$master eq "dfe_engine" && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} {
         return [list engine $inst [[$inst findITerm "scan_out\[$bit\]"] getNet]]
       } elseif {[string match sg13g2_IOPadOut* $master]} {
-        return [list pad [string map {u_pad_ ""} [$inst getName]] NULL]
+        if {[lindex $ending 0] eq "none"} {
+          set ending [list pad [string map {u_pad_ ""} [$inst getName]] NULL]
+        }
       } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dllrq|dlhq|and2|nand2)} $master]} {
         lappend queue [output_net $inst]
       }
     }
   }
-  return [list none "" NULL]
+  return $ending
 }
 
 # follow a chain from a net through scan flops and partition chains

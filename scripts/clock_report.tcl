@@ -37,7 +37,13 @@ set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$s
 if {$level eq "dfe_engine"} {
   lappend libraries $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_lib.lib
 } else {
-  set engine_views [expr {[info exists ::env(ENGINE_VIEWS)] ? $::env(ENGINE_VIEWS) : "$root/build/dfe_engine/abstract"}]
+  # the ECO'd top is timed with the ECO'd engine's views
+  set variant [expr {[info exists ::env(RELEASE_VARIANT)] ? $::env(RELEASE_VARIANT) : "base"}]
+  if {$variant ni {base eco}} {
+    fail "RELEASE_VARIANT is $variant, not base or eco"
+  }
+  set default_views $root/build/dfe_engine/[dict get {base abstract eco abstract_eco} $variant]
+  set engine_views [expr {[info exists ::env(ENGINE_VIEWS)] ? $::env(ENGINE_VIEWS) : $default_views}]
   set engine_view $engine_views/dfe_engine_$corner.lib
   lappend libraries $kit/sg13g2_io/lib/sg13g2_io_$io_lib.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_lib.lib \

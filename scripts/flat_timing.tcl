@@ -13,12 +13,19 @@ proc fail {message} {
   exit 1
 }
 
+# layouts and sign-off runs of the variant; the ECO's runs are NAME_eco
+set variant [expr {[info exists ::env(RELEASE_VARIANT)] ? $::env(RELEASE_VARIANT) : "base"}]
+if {$variant ni {base eco}} {
+  fail "RELEASE_VARIANT is $variant, not base or eco"
+}
+set suffix [dict get {base "" eco _eco} $variant]
+
 set corner [lindex $arguments 0]
 set mode [lindex $arguments 1]
 if {[llength $arguments] != 2 || $corner ni {slow fast} || $mode ni {func shift}} {
   fail "usage: flat_timing.tcl slow|fast func|shift"
 }
-set build $root/build/scripts/flat_timing
+set build $root/build/scripts/flat_timing$suffix
 file mkdir $build
 
 # libraries of the corner
@@ -44,8 +51,8 @@ set signoff_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner
 set stages {3_place 4_1_cts 5_2_route 6_final}
 set estimated 0
 foreach level {dfe_engine interlocka} {
-  set signoff_netlist $root/build/signoff/$level/layout/final.v
-  set signoff_spef $root/build/signoff/$level/parasitics/$signoff_corner.spef
+  set signoff_netlist $root/build/signoff/$level$suffix/layout/final.v
+  set signoff_spef $root/build/signoff/$level$suffix/parasitics/$signoff_corner.spef
   if {[file readable $signoff_netlist]} {
     if {![file readable $signoff_spef]} {
       fail "$signoff_netlist has no SPEF at $signoff_spef"
@@ -57,7 +64,7 @@ foreach level {dfe_engine interlocka} {
   }
 
   # a stage older than the one before it is left over from an earlier run
-  set results $root/build/$level/results/ihp-sg13g2/$level/base
+  set results $root/build/$level/results/ihp-sg13g2/$level/$variant
   set database ""
   foreach stage $stages {
     set candidate $results/$stage.odb
@@ -253,7 +260,7 @@ foreach check {setup hold} {
 
 # Hold from the engines into the top, against the top's sign-off on the engine's views: the top's hold
 # repair reads the views, so its margin must cover the difference
-set top_facts $root/build/signoff/interlocka/timing/$mode/$signoff_corner/sta.tsv
+set top_facts $root/build/signoff/interlocka$suffix/timing/$mode/$signoff_corner/sta.tsv
 if {!$estimated && [file readable $top_facts]} {
   set handle [open $top_facts]
   set compared 0

@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
 """Power of the chip over the idle window of the workload.
 
-usage: idle_power.py TOP_IDLE_RUN ENGINE_IDLE_RUN ENGINE_RUN
+usage: idle_power.py [TOP_IDLE_RUN ENGINE_IDLE_RUN ENGINE_RUN]
 
 Each argument is a sign-off output folder. Sign-off's power of the top counts each engine at the power of
 the engine's own run over the whole workload, so the chip's idle figure replaces those two terms by the
-engine's idle-window figure.
+engine's idle-window figure. Without arguments the runs are those of RELEASE_VARIANT in build/signoff:
+interlocka_idle, dfe_engine_idle and dfe_engine on base, and the same names with _eco after the level on eco.
 """
 import json
+import os
 import sys
 
 PARTS = ("clock", "sequential", "combinational", "macro", "pad")
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def fail(message):
@@ -32,9 +35,19 @@ def figures(folder):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: idle_power.py TOP_IDLE_RUN ENGINE_IDLE_RUN ENGINE_RUN")
-    top, engine_idle, engine = (figures(folder) for folder in sys.argv[1:])
+    folders = sys.argv[1:]
+    if not folders:
+        variant = os.environ.get("RELEASE_VARIANT", "base")
+        if variant not in ("base", "eco"):
+            fail(f"RELEASE_VARIANT is {variant}, not base or eco")
+        suffix = "_eco" if variant == "eco" else ""
+        names = (f"interlocka{suffix}_idle", f"dfe_engine{suffix}_idle", f"dfe_engine{suffix}")
+        folders = [f"build/signoff/{name}" for name in names]
+        print(f"{variant}: {', '.join(folders)}")
+        folders = [os.path.join(ROOT, folder) for folder in folders]
+    if len(folders) != 3:
+        fail("usage: idle_power.py [TOP_IDLE_RUN ENGINE_IDLE_RUN ENGINE_RUN]")
+    top, engine_idle, engine = (figures(folder) for folder in folders)
     if top["workload_ns"] != engine_idle["workload_ns"]:
         fail(f"windows differ: top {top['workload_ns']} ns, engine {engine_idle['workload_ns']} ns")
 

@@ -1,23 +1,47 @@
 #!/usr/bin/env bash
+# usage: scripts/signoff.sh [base|release]
 set -u
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 source scripts/steps.sh
+scope=${1:-release}
+case $scope in
+  base|release) ;;
+  *) echo "usage: scripts/signoff.sh [base|release]"; exit 2 ;;
+esac
 
-# layouts
+# base layouts, with spares
 step engine-gds make engine-abstract engine-routed-image
 step top-gds make top-gds top-routed-image
+step spares-engine scripts/spare_report.tcl dfe_engine build/dfe_engine/results/ihp-sg13g2/dfe_engine/base/6_final.odb
+step spares-top scripts/spare_report.tcl interlocka build/interlocka/results/ihp-sg13g2/interlocka/base/6_final.odb
 
-# sign-off, engine first, since the top's levels check reads the engine's run; the figures go to
-# runs/signoff.csv
-step signoff-engine signoff run signoff/dfe_engine.toml --record
-step signoff-top signoff run signoff/interlocka.toml --record
+# The base is signed off on its own. A release goes on to the ECO, whose layouts, sign-off and own checks
+# stand for the release; the figures of either go to runs/signoff.csv.
+if [ "$scope" = base ]; then
+  export RELEASE_VARIANT=base
+  engine_config=signoff/dfe_engine.toml
+  top_config=signoff/interlocka.toml
+  engine_name=dfe_engine
+  top_name=interlocka
+else
+  export RELEASE_VARIANT=eco
+  step eco-src make eco-src
+  step engine-eco make engine-metal-eco-abstract engine-metal-eco-synth
+  step top-eco make top-metal-eco-gds top-metal-eco-synth
+  engine_config=signoff/dfe_engine_eco.toml
+  top_config=signoff/interlocka_eco.toml
+  engine_name=dfe_engine_eco
+  top_name=interlocka_eco
+fi
 
-# power over the idle window of the workload, the engine first, whose idle figure replaces its whole-run one
-step idle-power-engine signoff run signoff/dfe_engine_idle.toml --only power --out build/signoff/dfe_engine_idle
-step idle-power-top signoff run signoff/interlocka_idle.toml --only power --out build/signoff/interlocka_idle
-step idle-power scripts/idle_power.py build/signoff/interlocka_idle build/signoff/dfe_engine_idle build/signoff/dfe_engine
+# sign-off, engine first, since the top's levels check reads the engine's run
+step signoff-engine signoff run $engine_config --record
+step signoff-top signoff run $top_config --record
+
+# power over the idle window of the workload
+step idle-power make idle-power
 
 # own checks on the layouts
 step flat-timing make flat-timing
@@ -32,6 +56,24 @@ step floorplan-engine make engine-check-floorplan
 step floorplan-top make top-check-floorplan TOP_SCAN_STAGE=stitched
 step utilization-engine scripts/utilization.tcl build/dfe_engine/results/ihp-sg13g2/dfe_engine/base/2_1_floorplan.odb
 step utilization-top scripts/utilization.tcl build/interlocka/results/ihp-sg13g2/interlocka/base/2_1_floorplan.odb
+
+# every gate enable caught in capture on the ECO's layouts; the base's gates are open in capture
+netlists="build/signoff/$engine_name/layout/final.v build/signoff/$top_name/layout/final.v"
+if [ "$scope" = base ]; then
+  step scan-capture scripts/scan_capture/run.sh --report-only $netlists
+else
+  step scan-capture scripts/scan_capture/run.sh $netlists
+fi
+
+# the ECO's spares and the masks that changed
+if [ "$scope" = release ]; then
+  step spares-engine-eco scripts/spare_report.tcl dfe_engine build/dfe_engine/results/ihp-sg13g2/dfe_engine/eco/6_final.odb
+  step spares-top-eco scripts/spare_report.tcl interlocka build/interlocka/results/ihp-sg13g2/interlocka/eco/6_final.odb
+  step masks-engine ${PYTHON_EXE:-python3} scripts/gds_compare.py build/dfe_engine/results/ihp-sg13g2/dfe_engine/base/6_final.gds \
+    build/dfe_engine/results/ihp-sg13g2/dfe_engine/eco/6_final.gds --allowed Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+  step masks-top ${PYTHON_EXE:-python3} scripts/gds_compare.py build/interlocka/results/ihp-sg13g2/interlocka/base/6_final_filled.gds \
+    build/interlocka/results/ihp-sg13g2/interlocka/eco/6_final_filled.gds --allowed Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+fi
 
 # hand-off documents and views from the signed-off layouts; RUN names the run in the board timing sheet
 step board-timing make board-timing RUN="${RUN:-make-signoff}"

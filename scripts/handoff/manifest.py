@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # usage: manifest.py check REPORT FILE...
-#        manifest.py write FOLDER SOURCES LEVEL=REPORT...
+#        manifest.py write FOLDER SOURCES LEVEL=REPORT... [--variant NAME VARIANT/LEVEL=DATABASE...]
 # check fails unless sign-off read every FILE, by its sha256 among the report's inputs.
 # write lists every file of FOLDER with the sources of the tab-separated SOURCES table
-# (file, level, how it was made, then its sources) in FOLDER/manifest.json.
+# (file, level, how it was made, then its sources) in FOLDER/manifest.json. After --variant it also names
+# the variant and its databases, for the ECO both its own and the base's.
 
 import hashlib
 import json
@@ -64,7 +65,14 @@ def git(*arguments):
         fail(f"git {' '.join(arguments)} failed: {error}")
 
 
-def write(folder, sources_table, reports):
+def write(folder, sources_table, entries):
+    reports, variant, databases = entries, None, []
+    if "--variant" in entries:
+        at = entries.index("--variant")
+        if len(entries) < at + 3:
+            fail("--variant needs a name and at least one VARIANT/LEVEL=DATABASE")
+        reports, variant, databases = entries[:at], entries[at + 1], entries[at + 2:]
+
     signoff = {}
     for entry in reports:
         level, _, path = entry.partition("=")
@@ -117,8 +125,18 @@ def write(folder, sources_table, reports):
             "local_changes": git("status", "--porcelain", "--untracked-files=no") != "",
         },
         "signoff": signoff,
-        "files": files,
     }
+    if variant:
+        manifest["variant"] = variant
+        manifest["databases"] = []
+        for entry in databases:
+            name, _, path = entry.partition("=")
+            database_variant, _, level = name.partition("/")
+            if not path or not level:
+                fail(f"cannot read database entry {entry}, which must be VARIANT/LEVEL=DATABASE")
+            manifest["databases"].append({"level": level, "variant": database_variant, "path": shown(path),
+                                          "sha256": sha256(path)})
+    manifest["files"] = files
     with open(os.path.join(folder, "manifest.json"), "w") as handle:
         json.dump(manifest, handle, indent=1)
         handle.write("\n")

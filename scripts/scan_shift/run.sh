@@ -5,12 +5,20 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/scripts/scan_shift
 level=${1:-}
 shift || true
-build=$root/build/scripts/scan_shift/$level
 
 fail() {
   echo "FAIL scan_shift: $*"
   exit 1
 }
+
+# layouts and sign-off runs of the variant; the ECO's runs are NAME_eco
+variant=${RELEASE_VARIANT:-base}
+case $variant in
+  base) suffix= ;;
+  eco) suffix=_eco ;;
+  *) fail "RELEASE_VARIANT is $variant, not base or eco" ;;
+esac
+build=$root/build/scripts/scan_shift$suffix/$level
 
 case $level in
   dfe_engine) chains=2 ;;
@@ -28,12 +36,12 @@ if [ ${#netlists[@]} -eq 0 ]; then
   parts=dfe_engine
   [ "$level" = interlocka ] && parts="dfe_engine interlocka"
   for part in $parts; do
-    final=$root/build/signoff/$part/layout/final.v
+    final=$root/build/signoff/$part$suffix/layout/final.v
     if [ -f "$final" ]; then
       netlists+=("$final")
       continue
     fi
-    results=$root/build/$part/results/ihp-sg13g2/$part/base
+    results=$root/build/$part/results/ihp-sg13g2/$part/$variant
     database=""
     for stage in 3_place 4_1_cts 5_2_route 6_final; do
       candidate=$results/$stage.odb

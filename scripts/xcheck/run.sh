@@ -15,10 +15,20 @@ gate=0
 if [ "${1:-}" = --netlist ]; then
   gate=1
   shift
+
+  # sign-off runs of the variant; the ECO's runs are NAME_eco
+  variant=${RELEASE_VARIANT:-base}
+  case $variant in
+    base) suffix= ;;
+    eco) suffix=_eco ;;
+    *) fail "RELEASE_VARIANT is $variant, not base or eco" ;;
+  esac
+  build=$build$suffix
+
   case $# in
     0 | 1)
-      top_netlist=$root/build/signoff/interlocka/layout/final.v
-      engine_netlist=$root/build/signoff/dfe_engine/layout/final.v
+      top_netlist=$root/build/signoff/interlocka$suffix/layout/final.v
+      engine_netlist=$root/build/signoff/dfe_engine$suffix/layout/final.v
       case_stem=${1:-$root/tests/cases/smoke}
       for file in "$top_netlist" "$engine_netlist"; do
         [ -f "$file" ] || fail "no signoff netlist $file; run signoff or give TOP_NETLIST ENGINE_NETLIST"
