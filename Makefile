@@ -105,8 +105,9 @@ scan-capture:
 ci:
 	bash scripts/ci.sh
 
-# Both levels to GDS, then sign-off and the project's own checks on the layouts. Runs outside CI, and
-# goes on after a failed step so that every check reports; the build folder should start empty for a release.
+# Both levels' base to GDS, the release 1.2 ECO on it, then sign-off and the project's own checks on the ECO'd
+# layouts. Runs outside CI, and goes on after a failed step so that every check reports; the build folder
+# should start empty for a release.
 signoff:
 	bash scripts/signoff.sh release
 
