@@ -192,12 +192,12 @@ Register 15 is a command: committing any value to it clears the sticky error bit
    * - 6
      - ``TRAIN_HEAD``
      - 0 to 1024
-     - 32
+     - 128 (32 in releases 1.0 and 1.1)
      - head training symbols, used by the forward engine
    * - 7
      - ``TRAIN_TAIL``
      - 0 to 1024
-     - 32
+     - 128 (32 in releases 1.0 and 1.1)
      - tail training symbols, used by the reverse engine
    * - 8
      - ``ERR_AVG``
@@ -220,9 +220,10 @@ Training length
 
 Every engine starts a packet with the cursor coefficient of each channel at 4096 + 0j, so the four channels add in phase at the start only if their main paths arrive with the same carrier phase.
 On hydrophones spaced more than a wavelength apart the main-path phases are unrelated, and each channel's coefficients must be turned during the training block before decisions can be trusted.
-The transmitter must therefore send 128 symbols in each training block, and ``TRAIN_HEAD`` and ``TRAIN_TAIL`` must both be written to 128 before the first sample packet.
-The defaults of 32 are enough only where the main paths arrive in phase.
+The transmitter must therefore send 128 symbols in each training block, and ``TRAIN_HEAD`` and ``TRAIN_TAIL`` must both be 128.
+Release 1.2 resets both registers to 128, so a chip used from reset without a configuration packet works on such channels. Releases 1.0 and 1.1 reset them to 32, which is enough only where the main paths arrive in phase, and must be configured first.
 A packet then needs at least 257 symbols, and a 1,024-symbol packet carries 768 data symbols.
+A packet shorter than that needs a configuration packet with shorter training blocks first.
 
 The table gives symbol error rates over the data symbols with the main-path phase drawn at random for each channel, ``TRAIN_HEAD`` = ``TRAIN_TAIL`` = ``L`` and every other register at its default.
 Each length uses the same 160 channel sets (seeds 1 to 160), at 20 dB SNR and 0.002 rad a symbol of rotation, and each packet has 256 data symbols, so ``N = 256 + 2L``.
