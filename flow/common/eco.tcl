@@ -119,6 +119,7 @@ proc eco_gate_test_enables {scan_en_root test_mode_root} {
   set test_nets [eco_buffer_tree $test_mode_root]
   set moved_buffers 0
   set moved_pins 0
+  set buffered 0
   set done [dict create]
   foreach net [lrange $test_nets 1 end] {
     set loads [eco_input_loads $net]
@@ -156,13 +157,25 @@ proc eco_gate_test_enables {scan_en_root test_mode_root} {
     lassign [$enable getAvgXY] found x y
     set target [eco_nearest_net $scan_nets $x $y 150]
     if {$target eq "NULL"} {
-      error "eco: no scan_en net with room within 150 um of [$inst getName]"
+      # a spare buffer beside the gate, fed from the nearest scan_en net with room
+      set spare [eco_take_spare {sg13g2_buf_4} $x $y]
+      lassign [[$spare findITerm A] getAvgXY] found spare_x spare_y
+      set source [eco_nearest_net $scan_nets $spare_x $spare_y 1000]
+      if {$source eq "NULL"} {
+        error "eco: no scan_en net with room within 1000 um of [$spare getName]"
+      }
+      eco_move_pin [$spare findITerm A] $source
+      set target [odb::dbNet_create [ord::get_db_block] eco_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_scan_en]
+      [$spare findITerm X] connect $target
+      eco_touch $target
+      lappend scan_nets $target
+      incr buffered
     }
     eco_move_pin $enable $target
     incr moved_pins
     puts "eco: [$inst getName] SCE onto [$target getName]"
   }
-  puts "eco: gate test enables on scan_en, $moved_buffers buffers and $moved_pins single pins moved"
+  puts "eco: gate test enables on scan_en, $moved_buffers buffers and $moved_pins single pins moved, $buffered through spare buffers"
 }
 
 # the nearest unused spare of one of the given kinds, which is then taken and loses its dont_touch
