@@ -37,36 +37,64 @@ proc insert_spare_clusters {radius_um {clock_net ""} {max_utilization ""}} {
     dict incr occupied "$x $y"
     dict incr used_area "$x $y" [expr {[$box getDX] * [$box getDY]}]
   }
+  # a bin's utilization counts against its area outside macros and placement blockages, since a bin at the
+  # mouth of a channel between SRAMs has rows over only part of it
   set candidates $used_area
   if {$max_utilization ne ""} {
-    set candidates [dict filter $used_area script {key area} {expr {$area <= $max_utilization * $bin * $bin}}]
+    set blocked {}
+    foreach blockage [$block getBlockages] {
+      lappend blocked [$blockage getBBox]
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend blocked [$inst getBBox]
+      }
+    }
+    set candidates [dict create]
+    dict for {key area} $used_area {
+      lassign $key x y
+      set free [expr {double($bin) * $bin}]
+      foreach box $blocked {
+        set dx [expr {min(($x + 1) * $bin, [$box xMax]) - max($x * $bin, [$box xMin])}]
+        set dy [expr {min(($y + 1) * $bin, [$box yMax]) - max($y * $bin, [$box yMin])}]
+        if {$dx > 0 && $dy > 0} {
+          set free [expr {$free - double($dx) * $dy}]
+        }
+      }
+      if {$free > 0 && $area <= $max_utilization * $free} {
+        dict set candidates $key $area
+      }
+    }
   }
 
   # greedy cover: each cluster goes to the bin that covers most uncovered cells within the reach
   set uncovered $occupied
   set sites {}
   while {[dict size $uncovered] > 0} {
-    set best_gain 0
+    # the bins under the utilization limit first, and any bin for logic that none of them reaches
     set best_key ""
-    dict for {key area} $candidates {
-      lassign $key x y
-      set gain 0
-      for {set dx -$reach} {$dx <= $reach} {incr dx} {
-        set span [expr {$reach - abs($dx)}]
-        for {set dy -$span} {$dy <= $span} {incr dy} {
-          set near "[expr {$x + $dx}] [expr {$y + $dy}]"
-          if {[dict exists $uncovered $near]} {
-            incr gain [dict get $uncovered $near]
+    foreach pool [list $candidates $used_area] {
+      set best_gain 0
+      dict for {key area} $pool {
+        lassign $key x y
+        set gain 0
+        for {set dx -$reach} {$dx <= $reach} {incr dx} {
+          set span [expr {$reach - abs($dx)}]
+          for {set dy -$span} {$dy <= $span} {incr dy} {
+            set near "[expr {$x + $dx}] [expr {$y + $dy}]"
+            if {[dict exists $uncovered $near]} {
+              incr gain [dict get $uncovered $near]
+            }
           }
         }
+        if {$gain > $best_gain} {
+          set best_gain $gain
+          set best_key $key
+        }
       }
-      if {$gain > $best_gain} {
-        set best_gain $gain
-        set best_key $key
+      if {$best_key ne ""} {
+        break
       }
-    }
-    if {$best_key eq ""} {
-      error "spares: [dict size $uncovered] bins of logic lie beyond ${radius_um} um of every bin under [expr {100 * $max_utilization}]% utilization"
     }
     lappend sites $best_key
     lassign $best_key x y
