@@ -86,9 +86,9 @@ Test mode and scan
      - low
      - every flop on the ``clk`` pin at 25 MHz
 
-``test_mode`` switches the ``smp_clk`` test clock mux to ``clk``, bypasses the reset synchronizers so that ``rst_n`` acts directly, opens every clock gate, and holds the memory enable of every SRAM low.
-Because the gates are open in capture too, scan observes no clock gate enable, and a stuck-at fault on an enable is left to functional test.
-``scan_en`` selects only the scan path of each scan flop.
+``test_mode`` switches the ``smp_clk`` test clock mux to ``clk``, bypasses the reset synchronizers so that ``rst_n`` acts directly, and holds the memory enable of every SRAM low.
+``scan_en`` selects the scan path of each scan flop and, from release 1.2, opens every clock gate, so that the gates are open in shift and follow their own enables in capture. A stuck-at fault on a gate enable is then seen at a scan output (``scripts/scan_capture``).
+In releases 1.0 and 1.1 ``test_mode`` opens every gate, in capture too, and scan observes no gate enable.
 Each ``scan_out`` pin is the end of its chain ANDed with ``test_mode``, so the four output pads do not switch in functional use.
 
 There are four chains. Each runs from its ``scan_in`` pad through one of the engine chains and then a segment of the top's own flops to its ``scan_out`` pad, with a lockup latch at each change of clock branch.

@@ -37,8 +37,7 @@ proc insert_spare_clusters {radius_um {clock_net ""} {max_utilization ""}} {
     dict incr occupied "$x $y"
     dict incr used_area "$x $y" [expr {[$box getDX] * [$box getDY]}]
   }
-  # a bin's utilization counts against its area outside macros and placement blockages, since a bin at the
-  # mouth of a channel between SRAMs has rows over only part of it
+  # a bin's utilization counts against its area outside macros and placement blockages
   set candidates $used_area
   if {$max_utilization ne ""} {
     set blocked {}
@@ -50,7 +49,10 @@ proc insert_spare_clusters {radius_um {clock_net ""} {max_utilization ""}} {
         lappend blocked [$inst getBBox]
       }
     }
+    set core [$block getCoreArea]
     set candidates [dict create]
+    set inner [dict create]
+    set open [dict create]
     dict for {key area} $used_area {
       lassign $key x y
       set free [expr {double($bin) * $bin}]
@@ -61,8 +63,20 @@ proc insert_spare_clusters {radius_um {clock_net ""} {max_utilization ""}} {
           set free [expr {$free - double($dx) * $dy}]
         }
       }
-      if {$free > 0 && $area <= $max_utilization * $free} {
-        dict set candidates $key $area
+      # Global placement leaves some cells over the macros, so a bin mostly under a macro or blockage is never
+      # a site. In a channel between macros, a cluster at the core's edge sat in a dead end that legalization
+      # could not clear (a packet writer register at global route in the base at 651b490), so bins within
+      # 50 um of the core's edge come last.
+      if {$free < 0.5 * $bin * $bin} {
+        continue
+      }
+      dict set open $key $area
+      if {$x * $bin > [$core xMin] + 2 * $bin && ($x + 1) * $bin < [$core xMax] - 2 * $bin
+          && $y * $bin > [$core yMin] + 2 * $bin && ($y + 1) * $bin < [$core yMax] - 2 * $bin} {
+        dict set inner $key $area
+        if {$free >= 0.9 * $bin * $bin && $area <= $max_utilization * $free} {
+          dict set candidates $key $area
+        }
       }
     }
   }
@@ -71,9 +85,14 @@ proc insert_spare_clusters {radius_um {clock_net ""} {max_utilization ""}} {
   set uncovered $occupied
   set sites {}
   while {[dict size $uncovered] > 0} {
-    # the bins under the utilization limit first, and any bin for logic that none of them reaches
+    # bins clear of macros and blockages and under the utilization limit first, then any open bin away from
+    # the core's edge, then any open bin
     set best_key ""
-    foreach pool [list $candidates $used_area] {
+    set pools [list $candidates]
+    if {$max_utilization ne ""} {
+      set pools [list $candidates $inner $open]
+    }
+    foreach pool $pools {
       set best_gain 0
       dict for {key area} $pool {
         lassign $key x y
@@ -95,6 +114,11 @@ proc insert_spare_clusters {radius_um {clock_net ""} {max_utilization ""}} {
       if {$best_key ne ""} {
         break
       }
+    }
+    if {$best_key eq ""} {
+      # cells that global placement left over a macro, which legalization moves to the nearest open rows
+      puts "spares: [dict size $uncovered] bins of logic under macros or blockages reach no open bin"
+      break
     }
     lappend sites $best_key
     lassign $best_key x y
