@@ -11,9 +11,13 @@ case $scope in
   *) echo "usage: scripts/signoff.sh [base|release]"; exit 2 ;;
 esac
 
-# base layouts, with spares
-step engine-gds make engine-abstract engine-routed-image
-step top-gds make top-gds top-routed-image
+# Base layouts, with spares. LAYOUTS=kept signs off the layouts as they stand in build/, for layouts that an
+# earlier commit built; a release builds them.
+layouts=${LAYOUTS:-build}
+if [ "$layouts" = build ]; then
+  step engine-gds make engine-abstract engine-routed-image
+  step top-gds make top-gds top-routed-image
+fi
 step spares-engine scripts/spare_report.tcl dfe_engine build/dfe_engine/results/ihp-sg13g2/dfe_engine/base/6_final.odb
 step spares-top scripts/spare_report.tcl interlocka build/interlocka/results/ihp-sg13g2/interlocka/base/6_final.odb
 
@@ -27,9 +31,11 @@ if [ "$scope" = base ]; then
   top_name=interlocka
 else
   export RELEASE_VARIANT=eco
-  step eco-src make eco-src
-  step engine-eco make engine-metal-eco-abstract engine-metal-eco-synth
-  step top-eco make top-metal-eco-gds top-metal-eco-synth
+  if [ "$layouts" = build ]; then
+    step eco-src make eco-src
+    step engine-eco make engine-metal-eco-abstract engine-metal-eco-synth
+    step top-eco make top-metal-eco-gds top-metal-eco-synth
+  fi
   engine_config=signoff/dfe_engine_eco.toml
   top_config=signoff/interlocka_eco.toml
   engine_name=dfe_engine_eco
@@ -52,8 +58,8 @@ step clock-top-fast make top-clock-report CLOCK_CORNER=fast
 step scan-shift make scan-shift
 step xcheck-rtl make xcheck
 step xcheck-netlist scripts/xcheck/run.sh --netlist
-step floorplan-engine make engine-check-floorplan
-step floorplan-top make top-check-floorplan TOP_SCAN_STAGE=stitched
+step floorplan-engine scripts/check_floorplan.tcl dfe_engine build/dfe_engine/results/ihp-sg13g2/dfe_engine/base/3_place.odb -scan stitched
+step floorplan-top scripts/check_floorplan.tcl interlocka build/interlocka/results/ihp-sg13g2/interlocka/base/3_place.odb -scan stitched
 step utilization-engine scripts/utilization.tcl build/dfe_engine/results/ihp-sg13g2/dfe_engine/base/2_1_floorplan.odb
 step utilization-top scripts/utilization.tcl build/interlocka/results/ihp-sg13g2/interlocka/base/2_1_floorplan.odb
 
