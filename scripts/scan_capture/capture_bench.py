@@ -19,6 +19,26 @@ def fail(message):
 trace_chains.fail = fail
 
 
+def lockup_only_paths(modules, module_name, prefix=""):
+    """Gates whose clock reaches only scan lockup latches, which pass data in shift alone, when SCE holds the
+    gate open: no capture can show such a gate's enable."""
+    module = modules[module_name]
+    loads = {}
+    for cell, name, connections in module.instances:
+        for pin, net in connections.items():
+            loads.setdefault(module.find(net), []).append((cell, pin))
+    paths = []
+    for cell, name, connections in module.instances:
+        name = name.lstrip("\\")
+        if cell == GATE_CELL and "GCLK" in connections:
+            clocked = [load for load in loads.get(module.find(connections["GCLK"]), []) if load[1] != "GCLK"]
+            if clocked and all(load_cell.startswith("sg13g2_dllrq") for load_cell, _ in clocked):
+                paths.append(prefix + name)
+        elif cell in modules:
+            paths += lockup_only_paths(modules, cell, f"{prefix}{name}.")
+    return paths
+
+
 def gate_paths(modules, module_name, prefix=""):
     paths = []
     for cell, name, _ in modules[module_name].instances:
@@ -38,6 +58,7 @@ def main():
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--bench", required=True)
     parser.add_argument("--gates", required=True)
+    parser.add_argument("--lockup-only", required=True)
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -64,6 +85,8 @@ def main():
         print(f"gates in {name}: {own}")
     with open(arguments.gates, "w") as listing:
         listing.writelines(path + "\n" for path in paths)
+    with open(arguments.lockup_only, "w") as listing:
+        listing.writelines(path + "\n" for path in lockup_only_paths(modules, arguments.top))
 
     write_bench(arguments.bench, arguments.top, top, max(lengths), arguments.chains, arguments.patterns, arguments.seed)
 

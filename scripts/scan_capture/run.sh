@@ -35,7 +35,8 @@ rm -rf "$build/obj" "$build/faults" "$build"/*.log "$build"/*.txt "$build"/*.out
 expected=47
 patterns=192
 python3 "$here/capture_bench.py" --top interlocka --chains 4 --patterns $patterns --seed 12 \
-  --bench "$build/scan_capture_tb.v" --gates "$build/gates.txt" "${netlists[@]}" | tee "$build/netlist.txt"
+  --bench "$build/scan_capture_tb.v" --gates "$build/gates.txt" --lockup-only "$build/lockup_only.txt" \
+  "${netlists[@]}" | tee "$build/netlist.txt"
 [ "${PIPESTATUS[0]}" -eq 0 ] || exit 1
 count=$(wc -l < "$build/gates.txt")
 [ "$count" -gt 0 ] || fail "no clock gate found in the netlists"
@@ -119,20 +120,31 @@ while read -r gate; do
 done < "$build/gates.txt"
 
 echo "caught: $caught of $count gate enables held at 0, $patterns patterns"
+
+# a gate that clocks only lockup latches cannot be seen in capture, and is reported but not failed
+unobservable=0
 if [ -f "$build/missed.txt" ]; then
   while read -r gate; do
     read -r high low scan <<< "$(awk -v path="$prefix$gate" '$1 == "ENABLE" && $2 == path { print $3, $4, $5 }' "$build/good.log")"
-    echo "missed: $gate, fault-free GATE high at ${high:-?} and SCE at ${scan:-?} of $((${high:-0} + ${low:-0})) capture edges"
+    reason="fault-free GATE high at ${high:-?} and SCE at ${scan:-?} of $((${high:-0} + ${low:-0})) capture edges"
+    if grep -qxF "$gate" "$build/lockup_only.txt"; then
+      reason="$reason; it clocks only scan lockup latches, which pass data in shift alone"
+      unobservable=$((unobservable + 1))
+    fi
+    echo "missed: $gate, $reason"
   done < "$build/missed.txt"
 fi
+echo "FIGURE scan_capture_gates_unobservable $unobservable"
 echo "FIGURE scan_capture_gates_caught $caught"
 echo "FIGURE scan_capture_gates_total $count"
 echo "time: $(($(date +%s) - started)) s"
-if [ "$caught" -lt "$count" ] && [ $report_only -eq 0 ]; then
-  fail "$((count - caught)) gate enables not caught"
+if [ $((caught + unobservable)) -lt "$count" ] && [ $report_only -eq 0 ]; then
+  fail "$((count - caught - unobservable)) gate enables not caught"
 fi
-if [ "$caught" -lt "$count" ]; then
+if [ "$caught" -eq "$count" ]; then
+  echo "PASS scan_capture"
+elif [ $report_only -eq 1 ]; then
   echo "PASS scan_capture: report only, $((count - caught)) missed"
 else
-  echo "PASS scan_capture"
+  echo "PASS scan_capture: $unobservable gates that clock only lockup latches missed"
 fi
