@@ -831,6 +831,8 @@ A cluster holds the cells below, four ``sg13g2_tielo`` ties for their inputs and
 Clusters are inserted after global placement, over each level's logic, by ``flow/common/spares.tcl``.
 It counts the logic cells in 25 um bins and places each cluster at the bin that covers the most cells still farther than the insertion reach from any cluster, until none is left.
 The insertion reach is three quarters of each level's limit, so that the 25 um bins and legalization cannot take a cell past the limit.
+In the top a cluster goes first to a bin clear of macros and blockages whose cells fill less than 40% of it, since a cluster takes 36% of a bin, and only where no such bin reaches the logic to another bin away from the core's edge.
+The packet buffer channels between the SRAMs are nearly full, and clusters there, or at a channel's dead end by the core's edge, left no room for the repair at global route (DPL-0036 in two trials).
 
 .. list-table::
    :header-rows: 1
@@ -838,34 +840,42 @@ The insertion reach is three quarters of each level's limit, so that the 25 um b
    * - Level
      - Limit, any logic cell to a full cluster
      - Insertion reach
-     - Clusters at global placement of release 1.1
+     - Clusters
      - Spare cells, share of logic cells
+     - Worst distance
    * - ``dfe_engine``
      - 150 um
      - 112 um
      - 62
-     - 868, 2.4% of 36,107
+     - 868, 2.31% of 37,655
+     - 124.9 um
    * - ``interlocka``
      - 300 um
      - 225 um
-     - 36
-     - 504, 6.1% of 8,281
+     - 43
+     - 602, 5.81% of 10,366
+     - 996.6 um, not met
 
-Distances are Manhattan, from a cell's centre to the centre of a cluster's spare cells.
+The figures are those of engine-route-9 and top-route-12, read by ``scripts/spare_report.tcl`` on the final databases.
+The top misses its limit on cells that the flow adds after the clusters: the clock trunk's buffers on their way from the ``clk`` pad (996.6 um at ``clk_trunk_buffer_0``) and repeaters that repair puts on long pad nets at global route (466.3 um at ``wire4453``).
+Clusters placed after the trunk and the global route's repair, or beside each long pad net, would cover them.
+
+Distances are Manhattan, from a cell's centre to the centre of a cluster's spare cells, and every standard cell but fill, decap and the spares counts as logic.
 The top needs more clusters than its logic share suggests, because its logic lies in separate channels between the SRAMs and the engines, with a few buffers beside the pads.
 ``scripts/spare_report.tcl`` counts the spares by kind, used and left, and the worst distance, and fails below 1% or beyond the limit.
 
 Every spare input is tied low, the flop's ``RESET_B`` too, so that a spare flop is held at 0 and no spare output toggles.
 Each tie drives at most seven inputs, within the library's fanout limit of 8.
 A spare flop must be clocked, because sign-off's timer counts an unclocked register as unconstrained.
-In the engine the spare flops join the clock port's net at insertion, and the tree balances them with the free-running registers.
-In the top they stay on a tie until the tree is built, and ``post_cts.tcl`` then puts each on the nearest leaf net of the register tree that has room under the fanout limit.
-The top's skew stands at 0.577 ns of 0.6 ns, and a cluster beside the pads would otherwise get a branch of its own.
+The spare flops stay on a tie until the tree is built, and ``post_cts.tcl`` then puts each on the nearest leaf net with room under the fanout limit, a gated leaf within 150 um first, since a gated leaf is idle for most of the workload.
+On the clock port's net the tree built branches of its own for them, and the engine drew 14.45 mW against 13.98 mW in a trial.
+In engine-route-9, 42 of the 62 spare flops lie on gated leaves, the farthest 194 um from its leaf buffer. In top-route-12, 19 of 43 do, the farthest 766 um from its leaf buffer, and the top's clock step gives such an outlying flop a buffer of its own, as for any outlying register.
 Each spare flop adds about 3 fF of clock load.
 An ECO that takes a spare flop moves its ``CLK`` to a leaf net of the wanted branch within 100 um, and its ``RESET_B`` to a buffer of the reset of the register's own domain.
 The clusters are inserted after the scan chains are stitched, so no spare lies in a chain.
 Spare gates, ties and their nets are ``dont_touch``, which keeps them out of timing, slew and hold repair.
-The spare flop is not ``dont_touch``, because the tree builder stops on such a flop, but its pins carry only tie nets, which repair does not buffer.
+The spare flop is not ``dont_touch``, because the tree builder stops on such a flop, but its inputs other than ``CLK`` carry only tie nets, which repair does not buffer.
+The global placement check of CI notes the tied spare flops and leaves them to the tree.
 
 Release 1.2 ECO
 ---------------
