@@ -169,8 +169,8 @@ Rows 39 to 56 come from a review of the release 1.2 plan for spare cells and its
    * - 31
      - With ``SCE`` on ``test_mode`` every gate is open in capture, so scan never observes a gate's enable, and a part with an engine gate stuck closed passes scan.
      - moderate
-     - Not changed, because the release holds every gate open in shift and in capture. The specification states that stuck-at faults on the enables are left to functional test.
-     - the chip testbench, in which a gate stuck closed stops an engine or loses a register's load
+     - Not changed in release 1.1, which holds every gate open in shift and in capture and leaves stuck-at faults on the enables to functional test. Release 1.2 moves every ``SCE`` to ``scan_en`` as a metal-only ECO (ECO 2).
+     - the chip testbench, in which a gate stuck closed stops an engine or loses a register's load; from release 1.2 ``scripts/scan_capture`` on the routed netlists
    * - 32
      - A short packet whose last byte arrives during the previous packet's output replaces the packet record that the output still uses.
      - moderate

@@ -287,7 +287,15 @@ proc eco_route {top_layer reports} {
   global_route -end_incremental
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  set violations [check_antennas -report_file $reports/eco_antennas.rpt]
+
+  # antennas are repaired by jumpers to a higher layer and routing again, since a diode is a base-layer cell
+  set rounds 0
+  while {[set violations [check_antennas -report_file $reports/eco_antennas.rpt]] > 0 && $rounds < 3} {
+    incr rounds
+    repair_antennas -jumper_only
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  puts "eco: $rounds antenna rounds by jumpers"
   if {$violations > 0} {
     error "eco: $violations antenna violations after rerouting, see $reports/eco_antennas.rpt"
   }
