@@ -25,10 +25,11 @@ set scan_en [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 eco_gate_test_enables $scan_en $test_mode
 
-# Guides of the rerouted nets up to Metal5. With guides up to Metal3, as in the engine, the test_mode nets
-# that lost their gates were rerouted along Metal3 and broke the antenna rule at SRAM enable pins (257 against
-# 200 at u_pkt_buffer.u_sram_2 A_REN in the first trial on top-route-12), and a diode is a base-layer cell.
-eco_route Metal5 $::env(REPORTS_DIR)
+# The touched nets keep their wiring, and the router mends only the opens and shorts at the moved pins.
+# Rerouted whole, the test_mode nets that lost their gates ran along Metal3 and broke the antenna rule at SRAM
+# enable pins (257 against 200 at u_pkt_buffer.u_sram_2 A_REN in the first trials on top-route-12), which
+# jumpers did not mend, and a diode is a base-layer cell.
+eco_route Metal5 $::env(REPORTS_DIR) 1
 puts "eco: spares used [join $::eco_spares_used]"
 global_connect
 check_placement
