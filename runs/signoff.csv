@@ -1,31 +1,45 @@
 name,figure,value
 dfe_engine,bench_cycles_per_symbol,270
 dfe_engine,bench_latency_us,2744.8
-dfe_engine,cell_area_um2,499971
+dfe_engine,cell_area_um2,511349
 dfe_engine,core_area_um2,1.179e+06
 dfe_engine,die_area_um2,1.22859e+06
 dfe_engine,excepted_endpoints,0
 dfe_engine,exceptions,3
-dfe_engine,hold_slack_ns,0.113644
+dfe_engine,hold_slack_ns,0.109271
 dfe_engine,period_ns,10
-dfe_engine,power_mw,13.9806
-dfe_engine,setup_slack_ns,0.394033
+dfe_engine,power_mw,13.3721
+dfe_engine,setup_slack_ns,0.732179
 dfe_engine,synth_cells,39271
 dfe_engine,timed_endpoints,12625
-dfe_engine,wire_length_um,1.3584e+06
+dfe_engine,wire_length_um,1.3694e+06
+dfe_engine_eco,bench_cycles_per_symbol,270
+dfe_engine_eco,bench_latency_us,2741
+dfe_engine_eco,cell_area_um2,511349
+dfe_engine_eco,core_area_um2,1.179e+06
+dfe_engine_eco,die_area_um2,1.22859e+06
+dfe_engine_eco,excepted_endpoints,0
+dfe_engine_eco,exceptions,3
+dfe_engine_eco,hold_slack_ns,0.109035
+dfe_engine_eco,period_ns,10
+dfe_engine_eco,power_mw,13.3719
+dfe_engine_eco,setup_slack_ns,0.73207
+dfe_engine_eco,synth_cells,39271
+dfe_engine_eco,timed_endpoints,12643
+dfe_engine_eco,wire_length_um,1.36913e+06
 interlocka,bench_cycles_per_symbol,270
 interlocka,bench_latency_us,2744.8
-interlocka,cell_area_um2,179740
+interlocka,cell_area_um2,191635
 interlocka,core_area_um2,7.36829e+06
 interlocka,die_area_um2,1.1813e+07
 interlocka,excepted_endpoints,646
 interlocka,exceptions,13
-interlocka,hold_slack_ns,0.068939
+interlocka,hold_slack_ns,0.091501
 interlocka,max_delays_ns,10
 interlocka,multicycles,6
 interlocka,period_ns,10
-interlocka,power_mw,42.1729
-interlocka,setup_slack_ns,1.0255
+interlocka,power_mw,41.33
+interlocka,setup_slack_ns,0.474988
 interlocka,synth_cells,6009
-interlocka,timed_endpoints,7502
-interlocka,wire_length_um,1.08116e+06
+interlocka,timed_endpoints,7504
+interlocka,wire_length_um,1.12005e+06
