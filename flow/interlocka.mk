@@ -152,7 +152,7 @@ top-metal-eco-gds: top-metal-eco-final
 	  $(addprefix $(TOP_ROOT)/flow/interlocka/,finish_gds.sh activ_fill.py),$(TOP_METAL_ECO_GDS),\
 	  $(TOP_METAL_ECO_ORFS) GDS_ALLOW_EMPTY='RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' do-gds && \
 	  $(TOP_ROOT)/flow/interlocka/finish_gds.sh $(TOP_METAL_ECO_RESULTS)/6_final.gds \
-	    $$$$(sed -n 's/^TOP_DIE_SIDE = //p' $(TOP_CONFIG)) $(TOP_METAL_ECO_GDS))
+	    $$(sed -n 's/^TOP_DIE_SIDE = //p' $(TOP_CONFIG)) $(TOP_METAL_ECO_GDS))
 
 # the patched RTL, synthesized with the base's settings, is the netlist that the ECO'd top is proved against
 TOP_METAL_ECO_RTL = $(patsubst $(TOP_ROOT)/%,$(TOP_ROOT)/build/eco/src/%,$(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v $(TOP_ROOT)/rtl/common/*.v)))
