@@ -153,6 +153,7 @@ A packet that arrives while the previous one is merged or sent out is accepted.
 Further limits follow from Interlocka-DFE interface and arithmetic, Framing outcomes.
 
 - A sample packet must carry ``32 N`` bytes with ``1 <= N <= 1024`` and more symbols than ``TRAIN_HEAD + TRAIN_TAIL``, or it is dropped.
+- From release 1.2 both training registers reset to 128, so a packet sent without a configuration packet needs at least 257 symbols. A shorter packet needs a configuration packet with shorter training blocks first, as releases 1.0 and 1.1 needed one for longer blocks.
 - Where the hydrophones are more than a wavelength apart, both training blocks must be 128 symbols long, so a packet needs at least 257 symbols (Interlocka-DFE interface and arithmetic, Training length).
 - A configuration packet is accepted in every phase and takes effect from the next sample packet that completes after it.
 - The sample port has no flow control, and the chip takes a byte at every ``smp_clk`` edge with ``smp_valid`` high.
@@ -301,3 +302,58 @@ The engine routes its signals on Metal2 to Metal5, and its abstract blocks Metal
 The engine's layout carries its own metal fill on Metal1 to Metal5, placed at the end of its hold repair with the platform's fill rules less TopMetal2.
 TopMetal2 over the engine belongs to the chip, for its supply straps and its fill.
 The chip's density windows over the engines still fall below the kit's 25% local metal minimum, which is an open sign-off item.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 1.2 both levels carry clusters of spare cells in their base layers (Interlocka-DFE specification, Spare cells), so that a change found after tape-out can be made in metal alone.
+Each cluster holds four ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an ``sg13g2_mux2_1``, an ``sg13g2_buf_4``, an ``sg13g2_dlygate4sd3_1``, an ``sg13g2_sdfrbpq_1``, four ``sg13g2_tielo`` and one ``sg13g2_tiehi``, named ``spare_N_K`` and ``spare_N_tieK``.
+Every spare input is tied low. The spare flops hang on leaf nets of the built clock tree and are held in reset, and they lie in no scan chain.
+
+.. list-table:: Spares left after the release 1.2 ECO
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Used by the ECO
+     - Worst distance from a logic cell to a full cluster
+   * - ``dfe_engine`` (engine-route-9, engine-eco-1)
+     - 62
+     - 868
+     - none
+     - 124.9 um, limit 150 um
+   * - ``interlocka`` (top-route-12, top-eco-1)
+     - 43
+     - 602
+     - 16 ``sg13g2_inv_2`` (ECO 1), 1 ``sg13g2_buf_4`` (ECO 2)
+     - 996.6 um on the clock trunk, limit 300 um (not met)
+
+.. list-table:: ECOs of release 1.2
+   :header-rows: 1
+
+   * - No.
+     - Reason
+     - Change
+     - Cells
+     - Nets
+     - Masks
+   * - 1
+     - With random channel phases the model reads a merged symbol error rate of 0.368 at 32 training symbols and none from 128, and the interface asks a transmitter for 128.
+     - ``TRAIN_HEAD`` and ``TRAIN_TAIL`` and the packet record's copies reset to 128: bits 5 and 7 of the four registers store the other polarity, with a spare inverter at D and one at Q
+     - 16 spare inverters in the top, no cell added, removed, moved or resized
+     - 16 new nets and the 16 D and Q nets of the 8 bits
+     - one change with ECO 2, see below
+   * - 2
+     - Every gate's ``SCE`` was on ``test_mode``, so scan observed no gate enable (Interlocka-DFE design review, row 31).
+     - every clock gate's ``SCE`` from ``test_mode`` to ``scan_en``: 18 in the engine, by two ``test_mode`` buffers moved whole and four single pins; 12 in the top, including a clone of ``u_combiner.u_gate``
+     - none in the engine; one spare ``sg13g2_buf_4`` in the top, for a gate with no ``scan_en`` net with room within 150 um
+     - engine 60 rerouted; top 69 rerouted for both ECOs
+     - ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4`` at each level, nine masks; the chip GDS of top-eco-1 also differs in the chip's own Activ and GatPoly fill, an open item
+
+The nets are those that sign-off's frozen check counts as rerouted, which include untouched neighbours that the detailed router moved.
+The masks are the layers whose shapes differ between the base and the ECO'd GDS (``scripts/gds_compare.py``). No cell, no supply net and no layer above ``Metal5`` changed, but the chip's own Activ and GatPoly fill, laid again on the ECO'd GDS, differs in 55 shapes, which a tape-out must not take.
+The engine is changed once and placed twice, so both instances carry its ECO.
+
+After ECO 1 a scan unload shows the complement of the register's value at bit 7 of ``train_head``, ``train_tail``, ``rec_train_head`` and ``rec_train_tail``, and the value itself at bit 5, the reverse of release 1.1. Pattern sets written for release 1.1 must be regenerated.
+After ECO 2 the gates follow their enables in capture, so capture cycles clock only the groups whose enables the loaded state asserts.

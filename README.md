@@ -4,9 +4,12 @@ Interlocka-DFE is a four-channel bidirectional soft-combining decision-feedback 
 It stores each QPSK packet of up to 1,024 symbols from four hydrophone channels, equalizes it forward and time-reversed in two identical engines (32 T/2 feedforward taps a channel, 96 feedback taps, LMS adaptation and a second-order phase tracker), scales each direction's LLRs by its running error power, merges the directions by reliability and sends two soft bits per data symbol.
 The chip is built in IHP SG13G2 with OpenROAD-flow-scripts at 100 MHz, from the chip top `interlocka` with its pad ring and the hardened partition `dfe_engine`, which is placed twice.
 
-![Routed chip top, top-route-11](runs/top_routed.png)
+![Routed chip top with spare cells, top-route-12](runs/top_routed.png)
 
 ## Releases
+
+Release 1.2 puts clusters of spare cells into both levels' base layers and makes two changes on that base as a metal-only ECO: the training registers reset to 128 symbols (ECO 1), and every clock gate's test enable moves from `test_mode` to `scan_en`, so that scan observes the gates' enables (ECO 2). The RTL, model and case changes stand as patches in `eco/`, which make applies to a copy; the RTL, testbench and cases of the checkout are release 1.1's. The plan, its review and the ECO table are in the Interlocka-DFE specification (Spare cells, Release 1.2 ECO), the design review (rows 39 to 56) and the integration notes (Spare cells and metal-only ECOs).
+Release 1.2 is not yet signed off from one run at one commit. Its base was built at commits d8659c0 (engine-route-9) and 5721e28 (top-route-12) and signed off with `LAYOUTS=kept RUN=top-route-12 bash scripts/signoff.sh base` at 8418fa1: both levels passed sign-off (engine 29 checks, top 30), and two own checks missed, the top's spare coverage and its core skew. The engine's ECO (engine-eco-1) passed sign-off with its frozen check (30 checks). The top's ECO (top-eco-1) passed every sign-off check that ran but antenna, with drc and lvs not yet run, and the scan capture test caught every gate enable that a capture can show (47 of 48) on the ECO'd netlists, against none on the base's. `make signoff` at one commit, which builds the base and the ECO and signs off the ECO'd levels, has not run yet.
 
 Release 1.1 adds clock gating: 18 gates by register group in each engine, a gate on each engine's clock that stops it while it holds no packet, and 9 gates on the top's own groups and idle units (Interlocka-DFE specification, Clock gating). Function, cycles per symbol and latency are those of release 1.0, and the locked testbench passes unchanged.
 Release 1.1 is built and signed off at commit fd334cf by one `RUN=top-route-11 make signoff` in a fresh clone with `build` a link to an empty folder (engine-route-8, top-route-11). All 22 steps of the run passed, and both levels passed sign-off and `--release`. Both power targets are met, at 42.17 mW for the chip and 13.98 mW for an engine. The run record in `runs/README.rst` gives the trials, the causes and what was not checked.
@@ -16,51 +19,51 @@ Release 1.0 has no clock gate. Its layouts were built at commit a9def9f, signed 
 
 ## Targets and results
 
-Release 1.1's figures come from the release run (engine-route-8, top-route-11), release 1.0's from its own (engine-route-5, top-route-8).
+Release 1.2's base figures come from its sign-off run on engine-route-9 and top-route-12, release 1.1's from the release run (engine-route-8, top-route-11), release 1.0's from its own (engine-route-5, top-route-8). The ECO's figures are in the run record.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Run and check |
-|---|---|---|---|---|
-| chip power on the workload, typical | at most 56.0 mW (release 1.1 goal) | 42.17 mW | 75.3 mW | sign-off power and goal |
-| engine power on the workload, typical | at most 21.5 mW (release 1.1 goal) | 13.98 mW | 28.7 mW | sign-off power and goal |
-| chip power over the idle window, 10 to 100 us of the workload | none set | 10.31 mW, engine 0.007 mW | 61.3 mW, engine 23.0 mW | `signoff/*_idle.toml`, `scripts/idle_power.py` |
-| cycles per symbol, 64-symbol workload, at the ports | at most 560 | 270 | 270 | sign-off bench and goal |
-| latency, 1,024 symbols, last byte to first output byte | at most 5,800 us | 2,744.8 us | 2,744.8 us | sign-off bench and goal |
-| decision loop | at most 6 cycles | 5 cycles in both engines | 5 cycles | `scripts/decision_loop.sh` (CI) |
-| die area, engine | at most 1,229,000 um2 | 1,228,590 um2 | 1,228,590 um2 | sign-off goal |
-| die area, top | at most 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | sign-off goal |
-| utilization at the first floorplan | 53% | engine 52.99%, top 53.25% | 53.15%, 53.25% | `scripts/utilization.tcl` |
-| sign-off, every check | SIGNOFF PASS | engine PASS (29 checks, and 30 with `--release`); top PASS (30 checks, and 31 with `--release`) | PASS (29, 30 checks) | `signoff run`, with `--release` |
-| engine setup and hold, every mode and corner | no violation | +0.394 ns, +0.114 ns | +0.806 ns, +0.125 ns | sign-off slack |
-| top setup and hold, every mode and corner | no violation | +1.026 ns, +0.069 ns | +1.346 ns, +0.018 ns | sign-off slack |
-| worst clock gate enable, setup and hold | no violation | engine +4.508 / +1.159 ns slow, +7.568 / +0.463 ns fast; top +5.098 / +1.124 ns slow, +7.694 / +0.367 ns fast | no gate | `scripts/clock_report.tcl` at slow and fast; sign-off slack covers both modes |
-| slew, capacitance and fanout | no violation | none at either level | none | sign-off electrical |
-| DRC (with density at the top), LVS | no violation | clean at both levels | clean | sign-off drc and lvs |
-| flat timing, both levels' netlists and SPEF | setup 0, hold at least +0.020 ns | setup +0.394 ns; hold +0.358 ns slow and +0.069 ns fast in both modes; paths out of the engines +0.279 ns at fast | setup +0.806 ns, hold +0.002 ns at fast | `scripts/flat_timing.tcl` |
-| clock insertion, pad to any flop or SRAM clock pin, slow | at most 3.5 ns | top 2.963 ns, engine alone 1.738 ns | 2.887 ns, 1.714 ns | `scripts/clock_report.tcl` |
-| clock skew, every `clk` sink including SRAMs and both engines | at most 0.6 ns | top 0.577 ns at slow (0.378 ns at fast), engine 0.250 ns | 0.545 ns, 0.181 ns | the same |
-| hold buffers | under 10% of cell area | top 9.15%, engine 1.86% | 8.11%, 0.45% | the same |
-| `smp_clk` insertion from the pin, slow | at most 1.5 ns | 1.402 ns | 1.391 ns | the same |
-| static IR drop | top 2%, engine 1% | pass | pass | sign-off ir |
-| scan shift through every chain | every chain | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | 1,432, 1,431, 1,431, 1,431; 1,132, 1,131 | `scripts/scan_shift/run.sh` |
-| no unknown control output after reset (Icarus) | none | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges | `scripts/xcheck/run.sh` on RTL and netlists |
-| gating changes no output byte or cycle | none | none in the workload, configuration and reset cases | no gate | `scripts/clock_gate_check.sh` (CI) |
-| testbench on RTL and netlists, both levels | every run passes | pass | pass | sign-off bench and gatesim |
-| mutants, top | 85% of 30 and 70% of 20 | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
-| mutants, engine | 85% of 30 and 70% of 20 | 29 of 30, 14 of 20 | 30 of 30, 15 of 20 | sign-off mutants |
-| coverage | 90% lines and branches | pass at both levels | pass | sign-off coverage |
+| Target | Limit | Release 1.2 base | Release 1.1 | Release 1.0 | Run and check |
+|---|---|---|---|---|---|
+| chip power on the workload, typical | at most 56.0 mW (release 1.1 goal) | 41.33 mW | 42.17 mW | 75.3 mW | sign-off power and goal |
+| engine power on the workload, typical | at most 21.5 mW (release 1.1 goal) | 13.37 mW | 13.98 mW | 28.7 mW | sign-off power and goal |
+| chip power over the idle window, 10 to 100 us of the workload | none set | 10.69 mW, engine 0.007 mW | 10.31 mW, engine 0.007 mW | 61.3 mW, engine 23.0 mW | `signoff/*_idle.toml`, `scripts/idle_power.py` |
+| cycles per symbol, 64-symbol workload, at the ports | at most 560 | 270 | 270 | 270 | sign-off bench and goal |
+| latency, 1,024 symbols, last byte to first output byte | at most 5,800 us | 2,744.8 us | 2,744.8 us | 2,744.8 us | sign-off bench and goal |
+| decision loop | at most 6 cycles | RTL of release 1.1 (CI) | 5 cycles in both engines | 5 cycles | `scripts/decision_loop.sh` (CI) |
+| die area, engine | at most 1,229,000 um2 | 1,228,590 um2 | 1,228,590 um2 | 1,228,590 um2 | sign-off goal |
+| die area, top | at most 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | sign-off goal |
+| utilization at the first floorplan | 53% | engine 52.99%, top 53.25% | engine 52.99%, top 53.25% | 53.15%, 53.25% | `scripts/utilization.tcl` |
+| sign-off, every check | SIGNOFF PASS | engine PASS (29 checks), top PASS (30 checks); `--release` not run | engine PASS (29 checks, and 30 with `--release`); top PASS (30 checks, and 31 with `--release`) | PASS (29, 30 checks) | `signoff run`, with `--release` |
+| engine setup and hold, every mode and corner | no violation | +0.732 ns, +0.109 ns | +0.394 ns, +0.114 ns | +0.806 ns, +0.125 ns | sign-off slack |
+| top setup and hold, every mode and corner | no violation | +0.475 ns, +0.092 ns | +1.026 ns, +0.069 ns | +1.346 ns, +0.018 ns | sign-off slack |
+| worst clock gate enable, setup and hold | no violation | engine +4.541 / +1.280 ns slow, +7.599 / +0.499 ns fast; top +4.982 / +1.002 ns slow, +7.644 / +0.389 ns fast | engine +4.508 / +1.159 ns slow, +7.568 / +0.463 ns fast; top +5.098 / +1.124 ns slow, +7.694 / +0.367 ns fast | no gate | `scripts/clock_report.tcl` at slow and fast; sign-off slack covers both modes |
+| slew, capacitance and fanout | no violation | none at either level | none at either level | none | sign-off electrical |
+| DRC (with density at the top), LVS | no violation | clean at both levels | clean at both levels | clean | sign-off drc and lvs |
+| flat timing, both levels' netlists and SPEF | setup 0, hold at least +0.020 ns | setup +0.475 ns; hold +0.400 ns slow and +0.091 ns fast in both modes; paths out of the engines +0.327 ns at fast | setup +0.394 ns; hold +0.358 ns slow and +0.069 ns fast in both modes; paths out of the engines +0.279 ns at fast | setup +0.806 ns, hold +0.002 ns at fast | `scripts/flat_timing.tcl` |
+| clock insertion, pad to any flop or SRAM clock pin, slow | at most 3.5 ns | top 2.898 ns, engine alone 1.686 ns | top 2.963 ns, engine alone 1.738 ns | 2.887 ns, 1.714 ns | `scripts/clock_report.tcl` |
+| clock skew, every `clk` sink including SRAMs and both engines | at most 0.6 ns | top 0.652 ns at slow, over the limit (0.462 ns at fast), engine 0.260 ns | top 0.577 ns at slow (0.378 ns at fast), engine 0.250 ns | 0.545 ns, 0.181 ns | the same |
+| hold buffers | under 10% of cell area | top 8.95%, engine 1.86% | top 9.15%, engine 1.86% | 8.11%, 0.45% | the same |
+| `smp_clk` insertion from the pin, slow | at most 1.5 ns | 1.380 ns | 1.402 ns | 1.391 ns | the same |
+| static IR drop | top 2%, engine 1% | pass | pass | pass | sign-off ir |
+| scan shift through every chain | every chain | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | 1,432, 1,431, 1,431, 1,431; 1,132, 1,131 | `scripts/scan_shift/run.sh` |
+| no unknown control output after reset (Icarus) | none | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges | `scripts/xcheck/run.sh` on RTL and netlists |
+| gating changes no output byte or cycle | none | RTL of release 1.1 (CI) | none in the workload, configuration and reset cases | no gate | `scripts/clock_gate_check.sh` (CI) |
+| testbench on RTL and netlists, both levels | every run passes | pass | pass | pass | sign-off bench and gatesim |
+| mutants, top | 85% of 30 and 70% of 20 | RTL of release 1.1 (CI) | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
+| mutants, engine | 85% of 30 and 70% of 20 | RTL of release 1.1 (CI) | 29 of 30, 14 of 20 | 30 of 30, 15 of 20 | sign-off mutants |
+| coverage | 90% lines and branches | pass at both levels | pass at both levels | pass | sign-off coverage |
 
-### Power, release 1.0 and 1.1
+### Power, releases 1.0, 1.1 and 1.2 base
 
 Sign-off's breakdown on the locked workload (1,107.8 us) at typical, in mW. The chip's macro part holds both engines at their own run's power and the top's six SRAMs.
 
-| Part | Chip 1.0 | Chip 1.1 | Engine 1.0 | Engine 1.1 |
-|---|---|---|---|---|
-| clock | 6.74 | 4.74 | 13.08 | 5.29 |
-| sequential | 4.26 | 2.52 | 9.01 | 3.36 |
-| combinational | 0.64 | 0.67 | 3.29 | 3.23 |
-| macro | 60.49 | 31.07 | 3.32 | 2.10 |
-| pad | 3.16 | 3.16 | 0 | 0 |
-| total | 75.30 | 42.17 | 28.69 | 13.98 |
+| Part | Chip 1.0 | Chip 1.1 | Chip 1.2 base | Engine 1.0 | Engine 1.1 | Engine 1.2 base |
+|---|---|---|---|---|---|---|
+| clock | 6.74 | 4.74 | 5.01 | 13.08 | 5.29 | 4.62 |
+| sequential | 4.26 | 2.52 | 2.62 | 9.01 | 3.36 | 3.43 |
+| combinational | 0.64 | 0.67 | 0.68 | 3.29 | 3.23 | 3.23 |
+| macro | 60.49 | 31.07 | 29.86 | 3.32 | 2.10 | 2.10 |
+| pad | 3.16 | 3.16 | 3.16 | 0 | 0 | 0 |
+| total | 75.30 | 42.17 | 41.33 | 28.69 | 13.98 | 13.37 |
 
 Over the idle window (10 to 100 us of the workload, inside the first packet's receive phase, with neither engine holding a packet) the chip drew 10.31 mW in release 1.1 and 61.3 mW in release 1.0, and each engine 0.007 mW against 23.0 mW, where release 1.0's engines still clocked every register.
 
@@ -116,6 +119,16 @@ Build results go to `build/`, which should be a link to a folder outside the che
 A stage is rerun only when the content of its inputs changes. `TOP_BUILD` moves the top's build folder, and `signoff run signoff/interlocka.toml -D top_build=FOLDER` signs off the top from there.
 
 ## Open items and known limits
+
+Release 1.2 leaves these open:
+
+- The release has not yet been built and signed off by one `make signoff` at one commit. Its base levels were built at two commits (engine d8659c0, top 5721e28), since the top's spare placement changed twice after the engine was built, and the ECO ran at later commits. The spare placement's engine path is unchanged by those changes, but no engine was built again to show it byte-equal.
+- The top's spare coverage is not met: cells that the flow adds after the clusters lie up to 996.6 um (the clock trunk) and 466.3 um (a repeater of global route's repair) from a full cluster, against 300 um (top-route-12).
+- The top's core skew at slow is 0.652 ns against 0.6 ns on the base (top-route-12), up from 0.577 ns, and has not been traced yet.
+- The ECO'd chip GDS differs from the base's in 42 Activ and 13 GatPoly fill shapes of the chip's own fill (`flow/interlocka/activ_fill.py`), so as built it changes two base masks (`scripts/gds_compare.py`, top-eco-1). The cause is not traced; the base's fill should be carried over unchanged.
+- The ECO's detailed router reroutes untouched neighbours of the nets whose pins moved, so nine masks change at each level (`Metal1` to `Metal5`, `Via1` to `Via4`). Holding the other wires as special nets and splicing the new wiring in would keep the upper metals, and was not tried.
+- The top's ECO (top-eco-1) leaves one net over the antenna rule, the `scan_en` net that took `u_gate_eng_fwd`'s enable (252 against 200), which jumpers did not mend and a diode may not, being a base-layer cell. Its sign-off ran without drc, lvs, coverage and mutants, and neither ECO'd level has run `--release`.
+- The pin list and board timing figures in the checkout come from the base (top-route-12), not from the ECO'd layouts, which `make signoff` uses. On the base `out_ready` has +2.854 ns of setup margin at slow: the chip accepts it up to 22.854 ns after `out_clk` against the board's 20 ns.
 
 Release 1.1 leaves these open:
 
