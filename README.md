@@ -102,9 +102,9 @@ Runs are recorded in [runs/](runs/README.rst).
 The tools needed are the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3.
 
 The test command is `make ci` (CI runs it through `.ci/run`).
-It checks that the committed cases match the reference model, runs the testbench, coverage and mutants at both levels through `signoff`, measures the decision loop, runs the clock gate check (every gate held open must change no output byte or cycle), runs the four-state check on the RTL, takes the engine through placement with its placed and floorplan checks, writes the engine's views from its global placement, synthesizes the top against them, and runs `signoff --early` on each level. A clean clone with an empty HOME passed all 13 steps in 9 minutes 52 seconds at commit a1566e2.
+It checks that the committed cases match the reference model, runs the testbench, coverage and mutants at both levels through `signoff`, measures the decision loop, runs the clock gate check (every gate held open must change no output byte or cycle), runs the four-state check on the RTL, takes the engine through placement with its placed and floorplan checks, writes the engine's views from its global placement, synthesizes the top against them, and runs `signoff --early` on each level. It also applies the `eco/` patches to a copy and runs the testbench there at both levels (`make eco-bench`). A clean clone with an empty HOME passed all 14 steps in 12 minutes 57 seconds at commit cab7415, beside a layout run.
 
-`make signoff` runs outside CI. It rebuilds both levels to GDS, runs `signoff --record` on the engine and then the top, the power of both levels over the idle window, the project's own checks on the layouts (flat timing at slow and fast in both modes with hold held to +0.020 ns, the clock report of each level at slow and fast with the worst clock gate enables, scan shift through every chain, the four-state check on RTL and on the routed netlists, the floorplan checks and the utilization of each level), and then the board timing figures, the pin list and the hand-off views.
+`make signoff` runs outside CI. It rebuilds both levels' base to GDS, checks their spares, applies the release 1.2 ECO at each level (`make engine-metal-eco-abstract`, `make top-metal-eco-gds`) with the patched RTL synthesized beside it, runs `signoff --record` on the ECO'd engine and then the ECO'd top, the power of both levels over the idle window, the project's own checks on the layouts (flat timing at slow and fast in both modes with hold held to +0.020 ns, the clock report of each level at slow and fast with the worst clock gate enables, scan shift through every chain, the four-state check on RTL and on the routed netlists, the floorplan checks and the utilization of each level), the scan capture test, the spare reports and the GDS comparison with the base, and then the board timing figures, the pin list and the hand-off views, all on the ECO'd layouts (`RELEASE_VARIANT=eco`). `make signoff-base` does the same for the base alone, and `LAYOUTS=kept` in either signs off the layouts in `build/` as they stand.
 
 | Target | What it does |
 |---|---|
@@ -112,7 +112,9 @@ It checks that the committed cases match the reference model, runs the testbench
 | `make engine-place`, `make engine-abstract` | engine synthesis, floorplan, placement and its timing views from the routed engine |
 | `make top-gds` | the top from synthesis to the finished GDS |
 | `make ci` | the CI steps above |
-| `make signoff` | every level to GDS, sign-off, the own checks and the hand-off |
+| `make signoff` | the base and the ECO of every level to GDS, sign-off, the own checks and the hand-off |
+| `make signoff-base` | the base alone, signed off with the own checks |
+| `make eco-src`, `make eco-bench` | the patched copy of the sources, and its testbench at both levels |
 | `make handoff`, `make pinlist`, `make board-timing RUN=NAME` | hand-off views, pin list and board timing figures from the final layouts |
 
 Build results go to `build/`, which should be a link to a folder outside the checkout.
