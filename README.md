@@ -124,7 +124,7 @@ A stage is rerun only when the content of its inputs changes. `TOP_BUILD` moves 
 
 Release 1.2 leaves these open:
 
-- The release has not yet been built and signed off by one `make signoff` at one commit. Its base levels were built at two commits (engine d8659c0, top 5721e28), since the top's spare placement changed twice after the engine was built, and the ECO ran at later commits. The spare placement's engine path is unchanged by those changes, but no engine was built again to show it byte-equal.
+- The release has not yet been built and signed off by one `make signoff` at one commit. Its base levels were built at two commits (engine d8659c0, top 5721e28), since the top's spare placement changed twice after the engine was built, and the ECO ran at later commits. An engine built again at 651b490 in a separate folder has the same netlist and timing views byte for byte and a GDS equal to engine-route-9's in every cell and layer (`scripts/gds_compare.py`), but its GDS and database files differ in bytes, as the GDS header carries the time of writing. A release's comparison with the signed-off base must therefore compare content, or the GDS writer must be given a fixed date.
 - The top's spare coverage is not met: cells that the flow adds after the clusters lie up to 996.6 um (the clock trunk) and 466.3 um (a repeater of global route's repair) from a full cluster, against 300 um (top-route-12).
 - The top's core skew at slow is 0.652 ns against 0.6 ns on the base (top-route-12), up from 0.577 ns, and has not been traced yet.
 - The ECO'd chip GDS differs from the base's in 42 Activ and 13 GatPoly fill shapes of the chip's own fill (`flow/interlocka/activ_fill.py`), so as built it changes two base masks (`scripts/gds_compare.py`, top-eco-1). The cause is not traced; the base's fill should be carried over unchanged.
