@@ -23,10 +23,12 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 $(TOP_CONFIG) \
   $(addprefix $(TOP_ROOT)/flow/interlocka/,sample_place.tcl sample_release.tcl post_global_place.tcl scan_stitch.tcl check_supply.tcl) \
   $(TOP_ROOT)/flow/common/spares.tcl
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 $(TOP_CONFIG) \
-  $(addprefix $(TOP_ROOT)/flow/interlocka/,clock_trunk.tcl post_cts.tcl) $(TOP_ROOT)/flow/common/clock_gates.tcl
+  $(addprefix $(TOP_ROOT)/flow/interlocka/,clock_trunk.tcl post_cts.tcl) $(TOP_ROOT)/flow/common/clock_gates.tcl \
+  $(TOP_ROOT)/flow/common/spares.tcl
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,engine_antenna.tcl post_grt.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256 $(TOP_CONFIG) $(TOP_ROOT)/flow/interlocka/decap.tcl
-TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,extract.tcl route_eco.tcl)
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,extract.tcl route_eco.tcl clock_level.tcl) \
+  $(TOP_ROOT)/flow/common/clock_gates.tcl
 TOP_ECO2_INPUTS = $(TOP_STAMPS)/eco.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,extract.tcl route_eco.tcl)
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco2.sha256 $(TOP_CONFIG)
 
@@ -141,18 +143,22 @@ top-metal-eco: top-final top-metal-eco-views
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_METAL_ECO_RESULTS)/6_eco_base.odb && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_METAL_ECO_RESULTS)/6_eco_base.sdc && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_METAL_ECO_RESULTS)/5_route.sdc && \
-	  $(TOP_METAL_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/interlocka/eco.tcl RUN_LOG_NAME_STEM=eco)
+	  for try in 1 2 3; do \
+	    $(TOP_METAL_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/interlocka/eco.tcl RUN_LOG_NAME_STEM=eco_$$try \
+	      ECO_TRY=$$try ECO_TRIES=3 || exit 1; \
+	    if [ -f $(TOP_METAL_ECO_RESULTS)/6_1_fill.odb ]; then break; fi; \
+	  done)
 
 top-metal-eco-final: top-metal-eco
 	$(call top_metal_eco_stage,metal_eco_final,$(TOP_STAMPS)/metal_eco.sha256,$(TOP_METAL_ECO_RESULTS)/6_final.odb,\
 	  $(TOP_METAL_ECO_ORFS) do-6_final.sdc do-6_report)
 
 top-metal-eco-gds: top-metal-eco-final
-	$(call top_metal_eco_stage,metal_eco_gds,$(TOP_STAMPS)/metal_eco_final.sha256 $(TOP_METAL_ECO_ENGINE_GDS) \
+	$(call top_metal_eco_stage,metal_eco_gds,$(TOP_STAMPS)/metal_eco_final.sha256 $(TOP_METAL_ECO_ENGINE_GDS) $(TOP_GDS) \
 	  $(addprefix $(TOP_ROOT)/flow/interlocka/,finish_gds.sh activ_fill.py),$(TOP_METAL_ECO_GDS),\
 	  $(TOP_METAL_ECO_ORFS) GDS_ALLOW_EMPTY='RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' do-gds && \
 	  $(TOP_ROOT)/flow/interlocka/finish_gds.sh $(TOP_METAL_ECO_RESULTS)/6_final.gds \
-	    $$(sed -n 's/^TOP_DIE_SIDE = //p' $(TOP_CONFIG)) $(TOP_METAL_ECO_GDS))
+	    $$(sed -n 's/^TOP_DIE_SIDE = //p' $(TOP_CONFIG)) $(TOP_METAL_ECO_GDS) $(TOP_GDS))
 
 # the patched RTL, synthesized with the base's settings, is the netlist that the ECO'd top is proved against
 TOP_METAL_ECO_RTL = $(patsubst $(TOP_ROOT)/%,$(TOP_ROOT)/build/eco/src/%,$(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v $(TOP_ROOT)/rtl/common/*.v)))

@@ -3,6 +3,9 @@
 
 set ::eco_touched [dict create]
 set ::eco_spares_used {}
+# gate instance: the scan_en net that its SCE pin took; and the nets that each gate avoids (eco_antenna_avoid)
+set ::eco_gate_pins [dict create]
+set ::eco_avoid [dict create]
 set ::eco_max_fanout 8
 
 proc eco_touch {net} {
@@ -84,13 +87,14 @@ proc eco_driver_of_inst {inst} {
   return NULL
 }
 
-# the nearest net of a list whose driver lies within reach_um of a point and which has room for one load
-proc eco_nearest_net {nets x y reach_um} {
+# the nearest net of a list whose driver lies within reach_um of a point and which has room for one load,
+# leaving out the nets named in avoid
+proc eco_nearest_net {nets x y reach_um {avoid {}}} {
   set reach [expr {$reach_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set nearest NULL
   set best inf
   foreach net $nets {
-    if {[llength [eco_input_loads $net]] >= $::eco_max_fanout} {
+    if {[llength [eco_input_loads $net]] >= $::eco_max_fanout || [$net getName] in $avoid} {
       continue
     }
     set driver [eco_driver $net]
@@ -155,7 +159,8 @@ proc eco_gate_test_enables {scan_en_root test_mode_root} {
       error "eco: [$inst getName] SCE is on [[$enable getNet] getName], outside the test_mode tree"
     }
     lassign [$enable getAvgXY] found x y
-    set target [eco_nearest_net $scan_nets $x $y 150]
+    set avoid [expr {[dict exists $::eco_avoid [$inst getName]] ? [dict get $::eco_avoid [$inst getName]] : {}}]
+    set target [eco_nearest_net $scan_nets $x $y 150 $avoid]
     if {$target eq "NULL"} {
       # a spare buffer beside the gate, fed from the nearest scan_en net with room
       set spare [eco_take_spare {sg13g2_buf_4} $x $y]
@@ -172,6 +177,7 @@ proc eco_gate_test_enables {scan_en_root test_mode_root} {
       incr buffered
     }
     eco_move_pin $enable $target
+    dict set ::eco_gate_pins [$inst getName] [$target getName]
     incr moved_pins
     puts "eco: [$inst getName] SCE onto [$target getName]"
   }
@@ -291,13 +297,44 @@ proc eco_route {top_layer reports {keep_wires 0}} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-  # antennas are repaired by jumpers to a higher layer and routing again, since a diode is a base-layer cell
+  # Antennas are repaired by jumpers to a higher layer and routing again, since a diode is a base-layer cell.
+  # One round: in top-eco-1 the second and third rounds changed nothing.
   set rounds 0
-  while {[set violations [check_antennas -report_file $reports/eco_antennas.rpt]] > 0 && $rounds < 3} {
+  while {[set violations [check_antennas -report_file $reports/eco_antennas.rpt]] > 0 && $rounds < 1} {
     incr rounds
     repair_antennas -jumper_only
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   }
   # a violation left here stays for sign-off's antenna check to judge
   puts "eco: $rounds antenna rounds by jumpers, $violations nets over the rule left (see $reports/eco_antennas.rpt)"
+}
+
+# Scan_en nets over the antenna rule after the ECO's routing that took a gate's SCE pin. Each gate and net
+# is added to the avoid file, and the stage runs again from the base with the gate's pin on another net. In a
+# session, the pin cannot simply move on: the net that gave it back keeps the mending route, and routed again
+# whole it broke the rule as well (net4606 in a trial on top-eco-1 read 252.01 at fanout4594/A on Metal2
+# with the pin and after a whole reroute without it), while the base's route of it was clean. Returns the
+# number of gates added.
+proc eco_antenna_avoid {reports avoid_file} {
+  set violations [check_antennas -report_file $reports/eco_antennas.rpt]
+  if {$violations == 0} {
+    return 0
+  }
+  set file [open $reports/eco_antennas.rpt]
+  set nets [lmap {line name} [regexp -all -inline -line {^Net: (\S+)} [read $file]] {set name}]
+  close $file
+  set added 0
+  set handle [open $avoid_file a]
+  dict for {gate net} $::eco_gate_pins {
+    if {$net in $nets} {
+      puts $handle "$gate $net"
+      puts "eco: $gate SCE on $net, which breaks the antenna rule; the next run avoids it"
+      incr added
+    }
+  }
+  close $handle
+  if {!$added} {
+    puts "eco: antenna violations on [join $nets {, }], none on a net that took a gate's SCE"
+  }
+  return $added
 }

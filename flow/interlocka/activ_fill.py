@@ -1,7 +1,10 @@
 # Activ and GatPoly fill for the chip GDS, run as
-#   klayout -n sg13g2 -zz -r activ_fill.py -rd input=IN.gds -rd output=OUT.gds
+#   klayout -n sg13g2 -zz -r activ_fill.py -rd input=IN.gds -rd output=OUT.gds [-rd base=BASE.gds]
 # The kit's Activ step takes too long on this die, so the fill is laid here as flat shapes in the top cell.
 # Sign-off allows no device layer over a cell, so fill is placed only outside every instance outline.
+# With base, a metal-only ECO's GDS takes the base's finished fill unchanged, since both fill layers are base
+# layers: computed again, they follow the outlines of the router's via cells, and 42 Activ and 13 GatPoly fill
+# shapes changed in top-eco-1.
 import pya
 
 UM = 1000
@@ -9,6 +12,11 @@ UM = 1000
 layout = pya.Layout()
 layout.read(input)  # noqa: F821
 top = layout.top_cell()
+
+try:
+    base_gds = base  # noqa: F821
+except NameError:
+    base_gds = ""
 
 
 def layer(number, datatype):
@@ -97,6 +105,22 @@ activ_fill = cleaned(squares & activ_allowed, 1.0, 1.0)
 bars = pattern(5.0, 1.4, 10.0, 7.6, 5.1, extent)
 gatpoly_fill = cleaned(bars & (gatpoly_allowed - grown(activ_fill, 1.1)), 0.7, 0.8)
 
+if base_gds:
+    base_layout = pya.Layout()
+    base_layout.read(base_gds)
+    base_top = base_layout.top_cell()
+    if base_top.name != top.name:
+        raise RuntimeError(f"base top cell {base_top.name} is not {top.name}")
+    base_fill = {}
+    for number in (1, 5):
+        index = base_layout.find_layer(number, 22)
+        if index is None:
+            raise RuntimeError(f"base {base_gds} has no fill on {number}/22")
+        base_fill[number] = pya.Region(base_top.shapes(index))
+    print(f"computed fill (not used): activ {activ_fill.count()} shapes, gatpoly {gatpoly_fill.count()} shapes")
+    activ_fill = base_fill[1]
+    gatpoly_fill = base_fill[5]
+    print(f"fill taken from the base {base_gds}")
 top.shapes(layer(1, 22)).insert(activ_fill)
 top.shapes(layer(5, 22)).insert(gatpoly_fill)
 print(f"activ fill {activ_fill.area() / UM / UM:.0f} um2 in {activ_fill.count()} shapes, "

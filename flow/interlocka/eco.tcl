@@ -20,7 +20,18 @@ if {$flipped != 8} {
   error "eco: found $flipped of the 8 training register bits"
 }
 
-# ECO 2
+# ECO 2. A gate SCE pin whose scan_en net broke the antenna rule in an earlier run of this stage avoids it.
+set avoid_file $::env(RESULTS_DIR)/eco_avoid.txt
+if {[file exists $avoid_file]} {
+  set handle [open $avoid_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] == 2} {
+      dict lappend ::eco_avoid [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $handle
+  puts "eco: gates and the scan_en nets that they avoid: $::eco_avoid"
+}
 set scan_en [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 eco_gate_test_enables $scan_en $test_mode
@@ -31,6 +42,13 @@ eco_gate_test_enables $scan_en $test_mode
 # jumpers did not mend, and a diode is a base-layer cell.
 eco_route Metal5 $::env(REPORTS_DIR) 1
 puts "eco: spares used [join $::eco_spares_used]"
+
+# a run whose routing broke the antenna rule on a net that took a gate's SCE writes no result, and the stage
+# runs again, up to its last try, whose result stands for sign-off to judge
+if {[eco_antenna_avoid $::env(REPORTS_DIR) $avoid_file] > 0 && $::env(ECO_TRY) < $::env(ECO_TRIES)} {
+  puts "eco: try $::env(ECO_TRY) of $::env(ECO_TRIES) ends without a result"
+  exit 0
+}
 global_connect
 check_placement
 
