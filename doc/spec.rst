@@ -717,6 +717,13 @@ Each gate is a sink of the root tree and the root of its group's own tree.
 The tree builder builds the gated trees first and counts their insertion at the gate's clock pin, so gated and free registers are balanced within the skew budget of 0.6 ns, and the placer puts each gate beside its group.
 Insertion, skew and hold-buffer area are reported for each clock pin group (the top's free and gated flops, SRAM clock pins, each engine's free and gated flops, ``smp_clk``).
 
+The tree builder balances on placement estimates, which at the top put the extremes elsewhere than the routed wires do: in top-route-12, 4_cts read the free registers at 3.09 to 4.02 ns with the crossing FIFO latest, and the routed top 2.247 to 2.898 ns (a core skew of 0.652 ns) with the packet buffer channel's leaves latest and a lockup latch and a register hung on a branch net earliest.
+So the top's first repair round on extracted wires levels the free registers of ``clk`` (``flow/interlocka/clock_level.tcl``).
+It takes the densest 0.48 ns window over the free and gated registers' arrivals at slow.
+A leaf whose registers lie late gets its buffer fed from the nearest net of the tree within 150 um that has room and brings the whole leaf inside the window, and a register still outside moves to the nearest leaf net within 150 um that has room and whose registers all lie inside.
+Each move keeps 0.1 ns of setup slack on the paths that it shortens, and the trunk's nets and the tap are never edited.
+The moved nets are routed again in that round, and the second round repairs hold on their extraction.
+
 A gate's latch closes at the rising edge at its own clock pin, which comes earlier than its group's leaves by the insertion of the tree below it.
 The enable must settle by the period less that insertion, the uncertainty and the latch setup.
 At the slow corner a group gate's tree is under 1 ns, which leaves about 8.6 ns after the launching register's clock.
@@ -833,6 +840,8 @@ It counts the logic cells in 25 um bins and places each cluster at the bin that 
 The insertion reach is three quarters of each level's limit, so that the 25 um bins and legalization cannot take a cell past the limit.
 In the top a cluster goes first to a bin clear of macros and blockages whose cells fill less than 40% of it, since a cluster takes 36% of a bin, and only where no such bin reaches the logic to another bin away from the core's edge.
 The packet buffer channels between the SRAMs are nearly full, and clusters there, or at a channel's dead end by the core's edge, left no room for the repair at global route (DPL-0036 in two trials).
+In the top a second pass, after the clock tree is built, covers the cells that the first pass could not see with the same reach and bins, counting the clusters already placed: the clock trunk, built just before the tree, and the repeaters of the placement repair on long pad nets.
+Without it, top-route-12 had its first trunk buffer 996.6 um and the repeater ``wire4453`` on a scan input 466.3 um from the nearest cluster.
 
 .. list-table::
    :header-rows: 1
@@ -870,6 +879,7 @@ A spare flop must be clocked, because sign-off's timer counts an unclocked regis
 The spare flops stay on a tie until the tree is built, and ``post_cts.tcl`` then puts each on the nearest leaf net with room under the fanout limit, a gated leaf within 150 um first, since a gated leaf is idle for most of the workload.
 On the clock port's net the tree built branches of its own for them, and the engine drew 14.45 mW against 13.98 mW in a trial.
 In engine-route-9, 42 of the 62 spare flops lie on gated leaves, the farthest 194 um from its leaf buffer. In top-route-12, 19 of 43 do, the farthest 766 um from its leaf buffer, and the top's clock step gives such an outlying flop a buffer of its own, as for any outlying register.
+The top's second-pass clusters beside the clock trunk lie where the tree has no leaf (1004 um from the nearest in a trial, where the flop's own buffer made it arrive 0.19 ns after the latest free register), so a spare flop over 300 um from its clock driver and within 100 um of a trunk buffer is clocked from that buffer's output instead, as the status registers are from the tap; it has no data path, and the clock report counts it with the tap's registers.
 Each spare flop adds about 3 fF of clock load.
 An ECO that takes a spare flop moves its ``CLK`` to a leaf net of the wanted branch within 100 um, and its ``RESET_B`` to a buffer of the reset of the register's own domain.
 The clusters are inserted after the scan chains are stitched, so no spare lies in a chain.
@@ -924,6 +934,7 @@ The ECO routes the nets whose pins changed, with their global routes on ``Metal2
 The detailed router also reroutes untouched neighbours in the boxes where it repairs spacing, on any signal metal up to ``Metal5``, so the masks that may change are set before routing to ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4``.
 The ECO's sign-off configuration freezes the base layers and the layers above ``Metal5`` (``TopVia1`` to ``TopMetal2``) in its ``[frozen]`` table, so a change on any of them fails the check.
 No supply net changes shape on any layer, and the base layers and the two top metals stay as they are.
+The chip's own Activ and GatPoly fill is a base layer too, so the ECO'd chip GDS takes the base's finished fill unchanged instead of computing it again; computed again it follows the outlines of the router's new via cells, and 42 Activ and 13 GatPoly fill shapes changed in top-eco-1.
 The engine's own metal fill is removed and laid again after routing, and the top's metal fill is laid on the chip GDS as before.
 The ECO stage runs none of the flow's automatic repair, because each repair adds a base-layer cell.
 A hold miss that the ECO creates is repaired with a spare ``sg13g2_dlygate4sd3_1`` placed in the path by connections only, and a setup miss with a spare ``sg13g2_buf_4`` that takes over part of a net's load.

@@ -21,8 +21,21 @@ fi
 step spares-engine scripts/spare_report.tcl dfe_engine build/dfe_engine/results/ihp-sg13g2/dfe_engine/base/6_final.odb
 step spares-top scripts/spare_report.tcl interlocka build/interlocka/results/ihp-sg13g2/interlocka/base/6_final.odb
 
-# The base is signed off on its own. A release goes on to the ECO, whose layouts, sign-off and own checks
-# stand for the release; the figures of either go to runs/signoff.csv.
+# The base is signed off on its own. A release signs off the base that it has just built, in the background
+# while the ECO is built on it, so that the base it signs off and the base that the ECO starts from are the
+# same files; their hashes go to the log. The ECO's layouts, sign-off (with the release bars) and own checks
+# then stand for the release. The figures of either go to runs/signoff.csv.
+base_pid=""
+if [ "$scope" = release ]; then
+  step base-hashes sha256sum build/dfe_engine/results/ihp-sg13g2/dfe_engine/base/6_final.odb \
+    build/dfe_engine/results/ihp-sg13g2/dfe_engine/base/6_final.gds \
+    build/interlocka/results/ihp-sg13g2/interlocka/base/6_final.odb \
+    build/interlocka/results/ihp-sg13g2/interlocka/base/6_final_filled.gds
+  echo "== base sign-off in the background, log in build/signoff_base.log"
+  LAYOUTS=kept RUN="${RUN:-make-signoff}" bash scripts/signoff.sh base > build/signoff_base.log 2>&1 &
+  base_pid=$!
+fi
+release=""
 if [ "$scope" = base ]; then
   export RELEASE_VARIANT=base
   engine_config=signoff/dfe_engine.toml
@@ -40,11 +53,23 @@ else
   top_config=signoff/interlocka_eco.toml
   engine_name=dfe_engine_eco
   top_name=interlocka_eco
+  release=--release
 fi
 
 # sign-off, engine first, since the top's levels check reads the engine's run
-step signoff-engine signoff run $engine_config --record
-step signoff-top signoff run $top_config --record
+step signoff-engine signoff run $engine_config --record $release
+step signoff-top signoff run $top_config --record $release
+
+# the own checks below write the same folders for the base and the ECO, so the base's finish first
+if [ -n "$base_pid" ]; then
+  base_signoff() {
+    wait "$base_pid"
+    local status=$?
+    tail -n 40 build/signoff_base.log
+    return $status
+  }
+  step base-signoff base_signoff
+fi
 
 # power over the idle window of the workload
 step idle-power make idle-power

@@ -23,11 +23,17 @@ proc insert_spare_clusters {radius_um {clock_net ""} {max_utilization ""}} {
   set bin [expr {25 * $dbu}]
   set reach [expr {int($radius_um * $dbu / $bin)}]
 
-  # logic cells and their area per 25 um bin
+  # Logic cells and their area per 25 um bin. A later pass over cells added since (a clock trunk, the
+  # placement repair's repeaters) counts the clusters already placed and numbers its own after them.
   set occupied [dict create]
   set used_area [dict create]
+  set placed_clusters [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^spare_(\d+)_\d+$} [$inst getName] -> number]} {
+      set box [$inst getBBox]
+      dict lappend placed_clusters $number [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
     if {[$master getType] ne "CORE" || [string match "*fill*" [$master getName]] || [string match "*decap*" [$master getName]]} {
       continue
     }
@@ -81,8 +87,25 @@ proc insert_spare_clusters {radius_um {clock_net ""} {max_utilization ""}} {
     }
   }
 
-  # greedy cover: each cluster goes to the bin that covers most uncovered cells within the reach
+  # greedy cover: each cluster goes to the bin that covers most uncovered cells within the reach, and the
+  # clusters already placed cover theirs
   set uncovered $occupied
+  dict for {number places} $placed_clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach place $places {
+      incr sum_x [lindex $place 0]
+      incr sum_y [lindex $place 1]
+    }
+    set x [expr {$sum_x / [llength $places] / $bin}]
+    set y [expr {$sum_y / [llength $places] / $bin}]
+    for {set dx -$reach} {$dx <= $reach} {incr dx} {
+      set span [expr {$reach - abs($dx)}]
+      for {set dy -$span} {$dy <= $span} {incr dy} {
+        dict unset uncovered "[expr {$x + $dx}] [expr {$y + $dy}]"
+      }
+    }
+  }
   set sites {}
   while {[dict size $uncovered] > 0} {
     # bins clear of macros and blockages and under the utilization limit first, then any open bin away from
@@ -134,7 +157,8 @@ proc insert_spare_clusters {radius_um {clock_net ""} {max_utilization ""}} {
   set tie_master [$db findMaster sg13g2_tielo]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set untouchable {}
-  set cluster 0
+  set cluster [expr {[dict size $placed_clusters] ? [tcl::mathfunc::max {*}[dict keys $placed_clusters]] + 1 : 0}]
+  set first_cluster $cluster
   foreach key $sites {
     lassign $key x y
     set x0 [expr {$x * $bin + $bin / 2 - 15 * $dbu}]
@@ -188,7 +212,7 @@ proc insert_spare_clusters {radius_um {clock_net ""} {max_utilization ""}} {
   foreach object $untouchable {
     $object setDoNotTouch 1
   }
-  puts "spares: $cluster clusters of [llength $::spare_kinds] cells within ${radius_um} um of the logic"
+  puts "spares: [expr {$cluster - $first_cluster}] clusters of [llength $::spare_kinds] cells within ${radius_um} um of the logic, [dict size $placed_clusters] placed before"
 }
 
 # leaf nets of the built tree: clock nets that a tree buffer drives into register clock pins. gated leaves lie

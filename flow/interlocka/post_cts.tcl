@@ -119,9 +119,54 @@ foreach pin $::macro_clock_pins {
   puts [format "%s/%s: leaf buffer of its own beside %s" $name $mterm [$leaf getName]]
 }
 
-# spare flops, tied until now so that the tree builder gave them no branch of their own
+# A second pass of spare clusters covers the cells added since global placement, which the first pass could
+# not see: the clock trunk, whose first buffer stood 996.6 um from the nearest cluster in top-route-12, and the
+# placement repair's repeaters on long pad nets (wire4453 at 466.3 um). Same reach and bins as the first pass.
 source [file dirname [info script]]/../common/spares.tcl
+insert_spare_clusters 225 "" 0.4
+
+# spare flops, tied until now so that the tree builder gave them no branch of their own
 clock_spare_flops $max_fanout 150
+
+# The second pass puts clusters beside the trunk, where the tree has no leaf: in a trial, spare_48_13 lay
+# 1004 um from its leaf buffer, and behind a local buffer it arrived at 3.074 ns against 2.885 ns for the
+# latest free register. A spare flop over 300 um from its clock driver and within 100 um of a trunk buffer is
+# clocked from that buffer's output, as the status registers are from the tap; it has no data path, and the
+# clock report counts it with the tap's registers, outside the core skew.
+set far_limit [expr {300 * [$block getDbUnitsPerMicron]}]
+set trunk_limit [expr {100 * [$block getDbUnitsPerMicron]}]
+set trunk_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_buffer_* [$inst getName]]} {
+    lappend trunk_buffers $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_\d+$} [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set driver [driver_of [$clock getNet]]
+  lassign [$clock getAvgXY] found x y
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $far_limit} {
+      continue
+    }
+  }
+  set nearest [nearest_leaf $trunk_buffers $x $y]
+  if {$nearest eq ""} {
+    continue
+  }
+  lassign [$nearest getLocation] trunk_x trunk_y
+  if {abs($trunk_x - $x) + abs($trunk_y - $y) > $trunk_limit} {
+    continue
+  }
+  set trunk_net [[$nearest findITerm X] getNet]
+  $clock disconnect
+  $clock connect $trunk_net
+  puts "[$inst getName]: clocked from [$trunk_net getName] beside [$nearest getName]"
+}
 
 # Each engine's clock passes its gate and then a sg13g2_buf_16 beside its pin. The gate is fed from the
 # first net up the tree that lies the engine's internal insertion, the buffer and the gate ahead of the

@@ -127,6 +127,15 @@ proc toward_loads {iterm net reach} {
 
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The root clock's free registers levelled on the extracted wires, in the first round (see clock_level.tcl),
+# into a window of 0.48 ns: the core skew limit of 0.6 ns less room for the gated registers and engines that
+# lie outside it and for the second round's hold buffers
+set clock_nets {}
+if {$round == 1} {
+  source [file join [file dirname [info script]] clock_level.tcl]
+  set clock_nets [level_clock_registers clk_tap 0.48 150 8]
+}
 set sized 0
 set buffered 0
 foreach item [dict values $weak] {
@@ -168,13 +177,46 @@ set_clock_uncertainty -hold 0.08 $sram_clock_pins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # A new hold buffer with one load goes beside that load. The repair puts it on the driver's side, and in
-# top-route-11 that was the full channel between the engines, from which legalization moved hold5775 166 um
+# top-route-11 that was the full channel between the engines, from which legalization moved hold5775 166 um.
+# Where the load lies over 250 um from every spare cluster, the buffer goes to the point nearest the load on
+# the way to its driver that lies within 250 um of one, since the spare clusters cover only the cells placed
+# before them: beside its engine pin in the gap west of the forward engine, hold5855 lay 355.6 um from the
+# nearest cluster in a trial.
+set cluster_places [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_\d+$} [$inst getName] -> number]} {
+    lassign [$inst getLocation] x y
+    dict lappend cluster_places $number [list $x $y]
+  }
+}
+set cluster_centres {}
+dict for {number places} $cluster_places {
+  set sum_x 0
+  set sum_y 0
+  foreach place $places {
+    incr sum_x [lindex $place 0]
+    incr sum_y [lindex $place 1]
+  }
+  lappend cluster_centres [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+}
+proc near_cluster {x y} {
+  set limit [expr {250 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach centre $::cluster_centres {
+    if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) <= $limit} {
+      return 1
+    }
+  }
+  return 0
+}
+set ::cluster_centres $cluster_centres
 set beside_load 0
+set toward_driver {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} {
     continue
   }
   set loads {}
+  set driver NULL
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       foreach other [[$iterm getNet] getITerms] {
@@ -182,15 +224,34 @@ foreach inst [$block getInsts] {
           lappend loads $other
         }
       }
+    } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
     }
   }
   if {[llength $loads] == 1 && [lindex [[lindex $loads 0] getAvgXY] 0]} {
     lassign [[lindex $loads 0] getAvgXY] found x y
+    if {![near_cluster $x $y] && $driver ne "NULL" && [lindex [$driver getAvgXY] 0]} {
+      lassign [$driver getAvgXY] found driver_x driver_y
+      for {set step 1} {$step <= 10} {incr step} {
+        set point_x [expr {round($x + ($driver_x - $x) * $step / 10.0)}]
+        set point_y [expr {round($y + ($driver_y - $y) * $step / 10.0)}]
+        if {[near_cluster $point_x $point_y]} {
+          lappend toward_driver [format "%s %d0%%" [$inst getName] $step]
+          set x $point_x
+          set y $point_y
+          break
+        }
+      }
+    }
     $inst setLocation $x $y
     incr beside_load
   }
 }
-puts "route_eco: $beside_load new hold buffers moved beside their one load"
+puts "route_eco: $beside_load new hold buffers moved beside their one load, [llength $toward_driver] of them toward their driver to lie near a spare cluster ($toward_driver)"
 
 # Room for the new and resized cells: fill and decap cells within 20 um of each are removed, and the
 # other decap cells stay, since decap cells placed after routing break M1.b beside the router's Metal1
@@ -418,6 +479,11 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $trunk_nets [$net getName]]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach net $clock_nets {
+  if {[$block findNet [$net getName]] ne "NULL"} {
+    dict set touched [$net getName] $net
   }
 }
 foreach net [dict values $touched] {
