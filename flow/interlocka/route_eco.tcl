@@ -413,12 +413,38 @@ foreach inst [$block getInsts] {
 # rings. Freeing every cell at once (top-route-9) let legalization push registers up to 579 um from their
 # SRAM pins. Clock tree cells stay, since their nets must keep their wires (a rerouted clk_core shorted to
 # the clk pad in top-route-4)
+# Fill and decap cells in the widening rings go too, since freed cells cannot move into sites that they hold:
+# in a trial of this release's base, two eco_drive buffers of the second round in the channel between
+# packet buffers 0 and 1 stopped legalization (DPL-0036) with every cell but the clock tree's freed
+proc remove_spacers_near {boxes reach locked_name} {
+  upvar $locked_name locked
+  set removed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
+        dict set removed $inst 1
+        break
+      }
+    }
+  }
+  set locked [lmap inst $locked {expr {[dict exists $removed $inst] ? [continue] : $inst}}]
+  foreach inst [dict keys $removed] {
+    odb::dbInst_destroy $inst
+  }
+  return [dict size $removed]
+}
 set legalized [expr {![catch {detailed_placement} message]}]
-foreach ring {10 30 80} {
+foreach ring {10 30 80 150} {
   if {$legalized} {
     break
   }
   set reach [expr {$ring * [$block getDbUnitsPerMicron]}]
+  set spacers [remove_spacers_near $new_boxes $reach locked]
   set freed 0
   foreach inst $locked {
     if {[$inst getPlacementStatus] ne "LOCKED" || [drives_clock $inst] || [$inst isDoNotTouch]} {
@@ -434,7 +460,7 @@ foreach ring {10 30 80} {
       }
     }
   }
-  puts "route_eco: legalization failed ($message), $freed cells within $ring um of the cleared areas freed"
+  puts "route_eco: legalization failed ($message), $freed cells within $ring um of the cleared areas freed and $spacers fill and decap cells removed"
   set legalized [expr {![catch {detailed_placement} message]}]
 }
 if {!$legalized} {
