@@ -31,9 +31,12 @@ if [ "$scope" = release ]; then
     build/dfe_engine/results/ihp-sg13g2/dfe_engine/base/6_final.gds \
     build/interlocka/results/ihp-sg13g2/interlocka/base/6_final.odb \
     build/interlocka/results/ihp-sg13g2/interlocka/base/6_final_filled.gds
-  echo "== base sign-off in the background, log in build/signoff_base.log"
-  LAYOUTS=kept RUN="${RUN:-make-signoff}" bash scripts/signoff.sh base > build/signoff_base.log 2>&1 &
-  base_pid=$!
+  # with LAYOUTS=kept the base was signed off by its own run
+  if [ "$layouts" = build ]; then
+    echo "== base sign-off in the background, log in build/signoff_base.log"
+    LAYOUTS=kept RUN="${RUN:-make-signoff}" bash scripts/signoff.sh base > build/signoff_base.log 2>&1 &
+    base_pid=$!
+  fi
 fi
 release=""
 if [ "$scope" = base ]; then
@@ -56,9 +59,20 @@ else
   release=--release
 fi
 
-# sign-off, engine first, since the top's levels check reads the engine's run
-step signoff-engine signoff run $engine_config --record $release
-step signoff-top signoff run $top_config --record $release
+# Sign-off, engine first, since the top's levels check reads the engine's run. signoff takes --record and
+# --release only in runs of their own, as the release bars compare the figures with the record: the ECO's
+# release runs follow the recording runs in the background, each in a folder of its own, so that the own
+# checks below read the recording runs' outputs meanwhile.
+step signoff-engine signoff run $engine_config --record
+step signoff-top signoff run $top_config --record
+release_pids=()
+if [ -n "$release" ]; then
+  echo "== release bars in the background, logs in build/signoff_release_*.log"
+  signoff run $engine_config --release --out build/signoff/$engine_name.release > build/signoff_release_engine.log 2>&1 &
+  release_pids+=($!)
+  signoff run $top_config --release --out build/signoff/$top_name.release > build/signoff_release_top.log 2>&1 &
+  release_pids+=($!)
+fi
 
 # the own checks below write the same folders for the base and the ECO, so the base's finish first
 if [ -n "$base_pid" ]; then
@@ -110,5 +124,16 @@ fi
 step board-timing make board-timing RUN="${RUN:-make-signoff}"
 step pinlist make pinlist
 step handoff make handoff
+
+if [ ${#release_pids[@]} -gt 0 ]; then
+  release_wait() {
+    wait "$1"
+    local status=$?
+    tail -n 5 "$2"
+    return $status
+  }
+  step release-engine release_wait "${release_pids[0]}" build/signoff_release_engine.log
+  step release-top release_wait "${release_pids[1]}" build/signoff_release_top.log
+fi
 
 steps_summary
