@@ -61,8 +61,14 @@ def main():
             print(f"{name}: no clock tree in the view, clk capacitance {old} pF replaced by {capacitance} pF")
         else:
             print(f"{name}: clock tree insertion {max(insertion, default=0.0):.3f} ns, copied unchanged")
+        # the source is named relative to the checkout, since the copy's content enters the top's stage
+        # hashes, and an absolute path made a checkout at another path rebuild the whole top
+        root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+        shown = os.path.relpath(os.path.realpath(source), os.path.realpath(root))
+        if shown.startswith(".."):
+            shown = os.path.relpath(os.path.abspath(source), root)
         with open(os.path.join(target, name), "w") as out:
-            out.write(f"/* copied by flow/interlocka/engine_views.py from {source}/{name} */\n")
+            out.write(f"/* copied by flow/interlocka/engine_views.py from {shown}/{name} */\n")
             out.write(text)
 
 
