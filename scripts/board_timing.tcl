@@ -284,7 +284,7 @@ if {[lindex $arguments 0] eq "-session"} {
 
 # main session: one child session per corner and mode, then the include file
 set run [lindex $arguments 0]
-if {[llength $arguments] != 1 || ![regexp {^[a-z0-9][a-z0-9-]*$} $run]} {
+if {[llength $arguments] != 1 || ![regexp {^[a-z0-9][a-z0-9.-]*$} $run]} {
   fail "usage: board_timing.tcl RUN (the sign-off run, for example top-route-6)"
 }
 file mkdir $build
