@@ -308,7 +308,7 @@ Spare cells and metal-only ECOs
 
 From release 1.2 both levels carry clusters of spare cells in their base layers (Interlocka-DFE specification, Spare cells), so that a change found after tape-out can be made in metal alone.
 Each cluster holds four ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an ``sg13g2_mux2_1``, an ``sg13g2_buf_4``, an ``sg13g2_dlygate4sd3_1``, an ``sg13g2_sdfrbpq_1``, four ``sg13g2_tielo`` and one ``sg13g2_tiehi``, named ``spare_N_K`` and ``spare_N_tieK``.
-Every spare input is tied low. The spare flops hang on leaf nets of the built clock tree and are held in reset, and they lie in no scan chain.
+Every spare input is tied low. The spare flops hang on leaf nets of the built clock tree, or, in the top's clusters beside the clock trunk, on the trunk buffer beside them; they are held in reset, and they lie in no scan chain.
 
 .. list-table:: Spares left after the release 1.2 ECO
    :header-rows: 1
@@ -317,17 +317,17 @@ Every spare input is tied low. The spare flops hang on leaf nets of the built cl
      - Clusters
      - Spare cells
      - Used by the ECO
-     - Worst distance from a logic cell to a full cluster
-   * - ``dfe_engine`` (engine-route-9, engine-eco-1)
+     - Worst distance from a logic cell to a full cluster, on the base
+   * - ``dfe_engine`` (engine-route-10, engine-eco-2)
      - 62
      - 868
      - none
      - 124.9 um, limit 150 um
-   * - ``interlocka`` (top-route-12, top-eco-1)
-     - 43
-     - 602
+   * - ``interlocka`` (top-route-13, top-eco-2)
+     - 49
+     - 686
      - 16 ``sg13g2_inv_2`` (ECO 1), 1 ``sg13g2_buf_4`` (ECO 2)
-     - 996.6 um on the clock trunk, limit 300 um (not met)
+     - 355.6 um at a hold buffer beside an engine pin, limit 300 um (not met)
 
 .. list-table:: ECOs of release 1.2
    :header-rows: 1
@@ -346,13 +346,13 @@ Every spare input is tied low. The spare flops hang on leaf nets of the built cl
      - one change with ECO 2, see below
    * - 2
      - Every gate's ``SCE`` was on ``test_mode``, so scan observed no gate enable (Interlocka-DFE design review, row 31).
-     - every clock gate's ``SCE`` from ``test_mode`` to ``scan_en``: 18 in the engine, by two ``test_mode`` buffers moved whole and four single pins; 12 in the top, including a clone of ``u_combiner.u_gate``
+     - every clock gate's ``SCE`` from ``test_mode`` to ``scan_en``: 18 in the engine, by two ``test_mode`` buffers moved whole and four single pins; 12 in the top, including a clone of ``u_combiner.u_gate``, by one buffer moved whole and eleven single pins
      - none in the engine; one spare ``sg13g2_buf_4`` in the top, for a gate with no ``scan_en`` net with room within 150 um
-     - engine 60 rerouted; top 69 rerouted for both ECOs
-     - ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4`` at each level, nine masks; the chip GDS of top-eco-1 also differs in the chip's own Activ and GatPoly fill, an open item
+     - engine 60 rerouted; top 65 rerouted for both ECOs
+     - ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4`` at each level, nine masks
 
 The nets are those that sign-off's frozen check counts as rerouted, which include untouched neighbours that the detailed router moved.
-The masks are the layers whose shapes differ between the base and the ECO'd GDS (``scripts/gds_compare.py``). No cell, no supply net and no layer above ``Metal5`` changed, but the chip's own Activ and GatPoly fill, laid again on the ECO'd GDS, differs in 55 shapes, which a tape-out must not take.
+The masks are the layers whose shapes differ between the base and the ECO'd GDS (``scripts/gds_compare.py``). No cell, no supply net and no layer above ``Metal5`` changed; the chip's own Activ and GatPoly fill is the base's, carried over unchanged.
 The engine is changed once and placed twice, so both instances carry its ECO.
 
 After ECO 1 a scan unload shows the complement of the register's value at bit 7 of ``train_head``, ``train_tail``, ``rec_train_head`` and ``rec_train_tail``, and the value itself at bit 5, the reverse of release 1.1. Pattern sets written for release 1.1 must be regenerated.

@@ -861,13 +861,14 @@ Without it, top-route-12 had its first trunk buffer 996.6 um and the repeater ``
    * - ``interlocka``
      - 300 um
      - 225 um
-     - 43
-     - 602, 5.81% of 10,366
-     - 996.6 um, not met
+     - 49 (43 after global placement, 6 after the tree)
+     - 686, 6.53% of 10,513
+     - 355.6 um, not met
 
-The figures are those of engine-route-9 and top-route-12, read by ``scripts/spare_report.tcl`` on the final databases.
-The top misses its limit on cells that the flow adds after the clusters: the clock trunk's buffers on their way from the ``clk`` pad (996.6 um at ``clk_trunk_buffer_0``) and repeaters that repair puts on long pad nets at global route (466.3 um at ``wire4453``).
-Clusters placed after the trunk and the global route's repair, or beside each long pad net, would cover them.
+The figures are those of engine-route-10 and top-route-13, read by ``scripts/spare_report.tcl`` on the final databases.
+The top misses its limit on a cell that the flow adds after both passes: ``hold5065``, a hold buffer that the repair after the tree puts beside an engine pin in the gap west of the forward engine.
+In top-route-12, with the first pass alone, the clock trunk's first buffer lay 996.6 um and a repeater on a scan input 466.3 um from the nearest cluster; the second pass covers both.
+Moving the repair's new cells toward their drivers, to within 250 um of a cluster, failed legalization at global route in the packet buffer channel (base trial 6 in the run record), so the miss stands.
 
 Distances are Manhattan, from a cell's centre to the centre of a cluster's spare cells, and every standard cell but fill, decap and the spares counts as logic.
 The top needs more clusters than its logic share suggests, because its logic lies in separate channels between the SRAMs and the engines, with a few buffers beside the pads.

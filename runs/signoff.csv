@@ -29,17 +29,33 @@ dfe_engine_eco,timed_endpoints,12643
 dfe_engine_eco,wire_length_um,1.36913e+06
 interlocka,bench_cycles_per_symbol,270
 interlocka,bench_latency_us,2744.8
-interlocka,cell_area_um2,191635
+interlocka,cell_area_um2,195494
 interlocka,core_area_um2,7.36829e+06
 interlocka,die_area_um2,1.1813e+07
 interlocka,excepted_endpoints,646
 interlocka,exceptions,13
-interlocka,hold_slack_ns,0.091501
+interlocka,hold_slack_ns,0.081253
 interlocka,max_delays_ns,10
 interlocka,multicycles,6
 interlocka,period_ns,10
-interlocka,power_mw,41.33
-interlocka,setup_slack_ns,0.474988
+interlocka,power_mw,41.3731
+interlocka,setup_slack_ns,0.804405
 interlocka,synth_cells,6009
 interlocka,timed_endpoints,7504
-interlocka,wire_length_um,1.12005e+06
+interlocka,wire_length_um,1.14467e+06
+interlocka_eco,bench_cycles_per_symbol,270
+interlocka_eco,bench_latency_us,2741
+interlocka_eco,cell_area_um2,195494
+interlocka_eco,core_area_um2,7.36829e+06
+interlocka_eco,die_area_um2,1.1813e+07
+interlocka_eco,excepted_endpoints,646
+interlocka_eco,exceptions,13
+interlocka_eco,hold_slack_ns,0.078067
+interlocka_eco,max_delays_ns,10
+interlocka_eco,multicycles,6
+interlocka_eco,period_ns,10
+interlocka_eco,power_mw,41.3678
+interlocka_eco,setup_slack_ns,0.803853
+interlocka_eco,synth_cells,6019
+interlocka_eco,timed_endpoints,7516
+interlocka_eco,wire_length_um,1.14722e+06

@@ -4,68 +4,68 @@ Interlocka-DFE is a four-channel bidirectional soft-combining decision-feedback 
 It stores each QPSK packet of up to 1,024 symbols from four hydrophone channels, equalizes it forward and time-reversed in two identical engines (32 T/2 feedforward taps a channel, 96 feedback taps, LMS adaptation and a second-order phase tracker), scales each direction's LLRs by its running error power, merges the directions by reliability and sends two soft bits per data symbol.
 The chip is built in IHP SG13G2 with OpenROAD-flow-scripts at 100 MHz, from the chip top `interlocka` with its pad ring and the hardened partition `dfe_engine`, which is placed twice.
 
-![Routed chip top with spare cells, top-route-12](runs/top_routed.png)
+![Routed chip top with spare cells, top-route-13](runs/top_routed.png)
 
 ## Releases
 
 Release 1.2 puts clusters of spare cells into both levels' base layers and makes two changes on that base as a metal-only ECO: the training registers reset to 128 symbols (ECO 1), and every clock gate's test enable moves from `test_mode` to `scan_en`, so that scan observes the gates' enables (ECO 2). The RTL, model and case changes stand as patches in `eco/`, which make applies to a copy; the RTL, testbench and cases of the checkout are release 1.1's. The plan, its review and the ECO table are in the Interlocka-DFE specification (Spare cells, Release 1.2 ECO), the design review (rows 39 to 56) and the integration notes (Spare cells and metal-only ECOs).
-Release 1.2 is not yet signed off from one run at one commit. Its base was built at commits d8659c0 (engine-route-9) and 5721e28 (top-route-12) and signed off with `LAYOUTS=kept RUN=top-route-12 bash scripts/signoff.sh base` at 8418fa1: both levels passed sign-off (engine 29 checks, top 30), and two own checks missed, the top's spare coverage and its core skew. The engine's ECO (engine-eco-1) passed sign-off with its frozen check (30 checks). The top's ECO (top-eco-1) passed every sign-off check that ran but antenna, with drc and lvs not yet run, and the scan capture test caught every gate enable that a capture can show (47 of 48) on the ECO'd netlists, against none on the base's. `make signoff` at one commit, which builds the base and the ECO and signs off the ECO'd levels, has not run yet.
+Release 1.2 was built by one `RUN=release-1.2 make signoff` in a fresh clone of commit cd41644 with `build` a link to an empty folder (base engine-route-10 and top-route-13, ECO engine-eco-2 and top-eco-2). That run built the base of both levels, signed off that same base in the background (engine SIGNOFF PASS with 29 checks, top with 30, and every own check passed but the top's spare coverage), and built both ECO stages on it. Its ECO sign-off steps then stopped with SIGNOFF ERROR, because `signoff` takes `--record` and `--release` only in runs of their own. Commit ab0c487 mends `scripts/signoff.sh` and removes the ECO's antenna row from `signoff/pending`, and changes nothing that the run builds. At ab0c487, `LAYOUTS=kept RUN=release-1.2 bash scripts/signoff.sh release` signed off and checked the ECO'd layouts that the release run had built: the engine passed sign-off with 30 checks and the release bars with 31, the top with 31 and 32, with the frozen check judged at both (no cell added, removed, resized or moved; 60 and 65 nets rerouted), and 25 of the run's 28 steps passed. The three others were the top's spare report on the base and on the ECO'd layout, and the board timing figures, which stopped on the run name and were made again by hand (`RELEASE_VARIANT=eco make board-timing RUN=top-eco-2`). So release 1.2 has not been built and signed off by one run at one commit; the run record in `runs/README.rst` gives both runs, the hashes of the base that was signed off and built on, and the trials before them.
 
 Release 1.1 adds clock gating: 18 gates by register group in each engine, a gate on each engine's clock that stops it while it holds no packet, and 9 gates on the top's own groups and idle units (Interlocka-DFE specification, Clock gating). Function, cycles per symbol and latency are those of release 1.0, and the locked testbench passes unchanged.
-Release 1.1 is built and signed off at commit fd334cf by one `RUN=top-route-11 make signoff` in a fresh clone with `build` a link to an empty folder (engine-route-8, top-route-11). All 22 steps of the run passed, and both levels passed sign-off and `--release`. Both power targets are met, at 42.17 mW for the chip and 13.98 mW for an engine. The run record in `runs/README.rst` gives the trials, the causes and what was not checked.
+Release 1.1 is built and signed off at commit fd334cf by one `RUN=top-route-11 make signoff` in a fresh clone with `build` a link to an empty folder (engine-route-8, top-route-11). All 22 steps of the run passed, and both levels passed sign-off and `--release`. A checkout of fd334cf rebuilds it with `make signoff`. Both power targets are met, at 42.17 mW for the chip and 13.98 mW for an engine. The run record in `runs/README.rst` gives the trials, the causes and what was not checked.
 Two earlier release runs are kept in the run record. The first, at commit 3108eda (engine-route-6, top-route-9), failed the top's electrical check and two own targets; its causes are fixed in the route ECO and in the flat timing check. The second, at commit bdc1389 (engine-route-7, top-route-10), passed sign-off at both levels but missed the flat hold floor at fast by 9 ps on an SRAM input inside the top (+0.011 ns against +0.020 ns); the route ECO now runs a second round on a new extraction.
 
 Release 1.0 has no clock gate. Its layouts were built at commit a9def9f, signed off at 4dd93ae and recorded at ce6b476 (engine-route-5, top-route-8), and a checkout of ce6b476 rebuilds it with `make signoff`. Its figures stand beside release 1.1's in the table.
 
 ## Targets and results
 
-Release 1.2's base figures come from its sign-off run on engine-route-9 and top-route-12, release 1.1's from the release run (engine-route-8, top-route-11), release 1.0's from its own (engine-route-5, top-route-8). The ECO's figures are in the run record.
+Release 1.2's figures come from the sign-off of the ECO'd layouts (engine-eco-2, top-eco-2) at ab0c487 and its base's from the base's sign-off in the release run at cd41644 (engine-route-10, top-route-13), both on the layouts that the release run built; release 1.1's from its release run (engine-route-8, top-route-11), release 1.0's from its own (engine-route-5, top-route-8). Insertion for release 1.2 is the latest clock pin of any group at slow, the engines' internal insertion included.
 
-| Target | Limit | Release 1.2 base | Release 1.1 | Release 1.0 | Run and check |
-|---|---|---|---|---|---|
-| chip power on the workload, typical | at most 56.0 mW (release 1.1 goal) | 41.33 mW | 42.17 mW | 75.3 mW | sign-off power and goal |
-| engine power on the workload, typical | at most 21.5 mW (release 1.1 goal) | 13.37 mW | 13.98 mW | 28.7 mW | sign-off power and goal |
-| chip power over the idle window, 10 to 100 us of the workload | none set | 10.69 mW, engine 0.007 mW | 10.31 mW, engine 0.007 mW | 61.3 mW, engine 23.0 mW | `signoff/*_idle.toml`, `scripts/idle_power.py` |
-| cycles per symbol, 64-symbol workload, at the ports | at most 560 | 270 | 270 | 270 | sign-off bench and goal |
-| latency, 1,024 symbols, last byte to first output byte | at most 5,800 us | 2,744.8 us | 2,744.8 us | 2,744.8 us | sign-off bench and goal |
-| decision loop | at most 6 cycles | RTL of release 1.1 (CI) | 5 cycles in both engines | 5 cycles | `scripts/decision_loop.sh` (CI) |
-| die area, engine | at most 1,229,000 um2 | 1,228,590 um2 | 1,228,590 um2 | 1,228,590 um2 | sign-off goal |
-| die area, top | at most 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | sign-off goal |
-| utilization at the first floorplan | 53% | engine 52.99%, top 53.25% | engine 52.99%, top 53.25% | 53.15%, 53.25% | `scripts/utilization.tcl` |
-| sign-off, every check | SIGNOFF PASS | engine PASS (29 checks), top PASS (30 checks); `--release` not run | engine PASS (29 checks, and 30 with `--release`); top PASS (30 checks, and 31 with `--release`) | PASS (29, 30 checks) | `signoff run`, with `--release` |
-| engine setup and hold, every mode and corner | no violation | +0.732 ns, +0.109 ns | +0.394 ns, +0.114 ns | +0.806 ns, +0.125 ns | sign-off slack |
-| top setup and hold, every mode and corner | no violation | +0.475 ns, +0.092 ns | +1.026 ns, +0.069 ns | +1.346 ns, +0.018 ns | sign-off slack |
-| worst clock gate enable, setup and hold | no violation | engine +4.541 / +1.280 ns slow, +7.599 / +0.499 ns fast; top +4.982 / +1.002 ns slow, +7.644 / +0.389 ns fast | engine +4.508 / +1.159 ns slow, +7.568 / +0.463 ns fast; top +5.098 / +1.124 ns slow, +7.694 / +0.367 ns fast | no gate | `scripts/clock_report.tcl` at slow and fast; sign-off slack covers both modes |
-| slew, capacitance and fanout | no violation | none at either level | none at either level | none | sign-off electrical |
-| DRC (with density at the top), LVS | no violation | clean at both levels | clean at both levels | clean | sign-off drc and lvs |
-| flat timing, both levels' netlists and SPEF | setup 0, hold at least +0.020 ns | setup +0.475 ns; hold +0.400 ns slow and +0.091 ns fast in both modes; paths out of the engines +0.327 ns at fast | setup +0.394 ns; hold +0.358 ns slow and +0.069 ns fast in both modes; paths out of the engines +0.279 ns at fast | setup +0.806 ns, hold +0.002 ns at fast | `scripts/flat_timing.tcl` |
-| clock insertion, pad to any flop or SRAM clock pin, slow | at most 3.5 ns | top 2.898 ns, engine alone 1.686 ns | top 2.963 ns, engine alone 1.738 ns | 2.887 ns, 1.714 ns | `scripts/clock_report.tcl` |
-| clock skew, every `clk` sink including SRAMs and both engines | at most 0.6 ns | top 0.652 ns at slow, over the limit (0.462 ns at fast), engine 0.260 ns | top 0.577 ns at slow (0.378 ns at fast), engine 0.250 ns | 0.545 ns, 0.181 ns | the same |
-| hold buffers | under 10% of cell area | top 8.95%, engine 1.86% | top 9.15%, engine 1.86% | 8.11%, 0.45% | the same |
-| `smp_clk` insertion from the pin, slow | at most 1.5 ns | 1.380 ns | 1.402 ns | 1.391 ns | the same |
-| static IR drop | top 2%, engine 1% | pass | pass | pass | sign-off ir |
-| scan shift through every chain | every chain | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | 1,432, 1,431, 1,431, 1,431; 1,132, 1,131 | `scripts/scan_shift/run.sh` |
-| no unknown control output after reset (Icarus) | none | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges | `scripts/xcheck/run.sh` on RTL and netlists |
-| gating changes no output byte or cycle | none | RTL of release 1.1 (CI) | none in the workload, configuration and reset cases | no gate | `scripts/clock_gate_check.sh` (CI) |
-| testbench on RTL and netlists, both levels | every run passes | pass | pass | pass | sign-off bench and gatesim |
-| mutants, top | 85% of 30 and 70% of 20 | RTL of release 1.1 (CI) | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
-| mutants, engine | 85% of 30 and 70% of 20 | RTL of release 1.1 (CI) | 29 of 30, 14 of 20 | 30 of 30, 15 of 20 | sign-off mutants |
-| coverage | 90% lines and branches | pass at both levels | pass at both levels | pass | sign-off coverage |
-
-### Power, releases 1.0, 1.1 and 1.2 base
-
-Sign-off's breakdown on the locked workload (1,107.8 us) at typical, in mW. The chip's macro part holds both engines at their own run's power and the top's six SRAMs.
-
-| Part | Chip 1.0 | Chip 1.1 | Chip 1.2 base | Engine 1.0 | Engine 1.1 | Engine 1.2 base |
+| Target | Limit | Release 1.2 | Release 1.2 base | Release 1.1 | Release 1.0 | Run and check |
 |---|---|---|---|---|---|---|
-| clock | 6.74 | 4.74 | 5.01 | 13.08 | 5.29 | 4.62 |
-| sequential | 4.26 | 2.52 | 2.62 | 9.01 | 3.36 | 3.43 |
-| combinational | 0.64 | 0.67 | 0.68 | 3.29 | 3.23 | 3.23 |
+| chip power on the workload, typical | at most 56.0 mW (release 1.1 goal) | 41.37 mW, within the release 1.2 goal of 43.0 mW | 41.37 mW | 42.17 mW | 75.3 mW | sign-off power and goal |
+| engine power on the workload, typical | at most 21.5 mW (release 1.1 goal) | 13.37 mW, within the release 1.2 goal of 14.3 mW | 13.37 mW | 13.98 mW | 28.7 mW | sign-off power and goal |
+| chip power over the idle window, 10 to 100 us of the workload | none set | 10.65 mW, engine 0.007 mW | 10.65 mW, engine 0.007 mW | 10.31 mW, engine 0.007 mW | 61.3 mW, engine 23.0 mW | `signoff/*_idle.toml`, `scripts/idle_power.py` |
+| cycles per symbol, 64-symbol workload, at the ports | at most 560 | 270 | 270 | 270 | 270 | sign-off bench and goal |
+| latency, 1,024 symbols, last byte to first output byte | at most 5,800 us | 2,741 us (patched cases) | 2,744.8 us | 2,744.8 us | 2,744.8 us | sign-off bench and goal |
+| decision loop | at most 6 cycles | RTL of release 1.1 (CI) | RTL of release 1.1 (CI) | 5 cycles in both engines | 5 cycles | `scripts/decision_loop.sh` (CI) |
+| die area, engine | at most 1,229,000 um2 | 1,228,590 um2 | 1,228,590 um2 | 1,228,590 um2 | 1,228,590 um2 | sign-off goal |
+| die area, top | at most 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | sign-off goal |
+| utilization at the first floorplan | 53% | engine 52.99%, top 53.25% | engine 52.99%, top 53.25% | engine 52.99%, top 53.25% | 53.15%, 53.25% | `scripts/utilization.tcl` |
+| sign-off, every check | SIGNOFF PASS | engine PASS (30 checks, and 31 with `--release`); top PASS (31 checks, and 32 with `--release`) | engine PASS (29 checks), top PASS (30 checks) | engine PASS (29 checks, and 30 with `--release`); top PASS (30 checks, and 31 with `--release`) | PASS (29, 30 checks) | `signoff run`, with `--release` |
+| engine setup and hold, every mode and corner | no violation | +0.732 ns, +0.109 ns | +0.732 ns, +0.109 ns | +0.394 ns, +0.114 ns | +0.806 ns, +0.125 ns | sign-off slack |
+| top setup and hold, every mode and corner | no violation | +0.804 ns, +0.078 ns | +0.804 ns, +0.081 ns | +1.026 ns, +0.069 ns | +1.346 ns, +0.018 ns | sign-off slack |
+| worst clock gate enable, setup and hold | no violation | engine +4.559 / +1.279 ns slow, +7.606 / +0.499 ns fast; top +4.987 / +1.041 ns slow, +7.653 / +0.400 ns fast | engine +4.541 / +1.280 ns slow, +7.599 / +0.499 ns fast; top +5.017 / +1.005 ns slow, +7.666 / +0.385 ns fast | engine +4.508 / +1.159 ns slow, +7.568 / +0.463 ns fast; top +5.098 / +1.124 ns slow, +7.694 / +0.367 ns fast | no gate | `scripts/clock_report.tcl` at slow and fast; sign-off slack covers both modes |
+| slew, capacitance and fanout | no violation | none at either level | none at either level | none at either level | none | sign-off electrical |
+| DRC (with density at the top), LVS | no violation | clean at both levels | clean at both levels | clean at both levels | clean | sign-off drc and lvs |
+| flat timing, both levels' netlists and SPEF | setup 0, hold at least +0.020 ns | setup +0.732 ns; hold +0.343 ns slow and +0.078 ns fast (func), +0.122 ns fast (shift); paths out of the engines +0.351 ns at fast | setup +0.732 ns; hold +0.328 ns slow and +0.081 ns fast (func), +0.123 ns fast (shift); paths out of the engines +0.347 ns at fast | setup +0.394 ns; hold +0.358 ns slow and +0.069 ns fast in both modes; paths out of the engines +0.279 ns at fast | setup +0.806 ns, hold +0.002 ns at fast | `scripts/flat_timing.tcl` |
+| clock insertion, pad to any flop or SRAM clock pin, slow | at most 3.5 ns | top 2.788 ns, engine alone 1.735 ns | top 2.788 ns, engine alone 1.735 ns | top 2.963 ns, engine alone 1.738 ns | 2.887 ns, 1.714 ns | `scripts/clock_report.tcl` |
+| clock skew, every `clk` sink including SRAMs and both engines | at most 0.6 ns | top 0.480 ns at slow (0.308 ns at fast), engine 0.260 ns | top 0.475 ns at slow (0.304 ns at fast), engine 0.260 ns | top 0.577 ns at slow (0.378 ns at fast), engine 0.250 ns | 0.545 ns, 0.181 ns | the same |
+| hold buffers | under 10% of cell area | top 9.80%, engine 1.86% | top 9.80%, engine 1.86% | top 9.15%, engine 1.86% | 8.11%, 0.45% | the same |
+| `smp_clk` insertion from the pin, slow | at most 1.5 ns | 1.384 ns | 1.384 ns | 1.402 ns | 1.391 ns | the same |
+| static IR drop | top 2%, engine 1% | pass | pass | pass | pass | sign-off ir |
+| scan shift through every chain | every chain | top 1,432 in each of 4 chains (two inverted at the ECO's bits), engine 1,132 and 1,132 | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | 1,432, 1,431, 1,431, 1,431; 1,132, 1,131 | `scripts/scan_shift/run.sh` |
+| no unknown control output after reset (Icarus) | none | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges | `scripts/xcheck/run.sh` on RTL and netlists |
+| gating changes no output byte or cycle | none | RTL of release 1.1 (CI) | RTL of release 1.1 (CI) | none in the workload, configuration and reset cases | no gate | `scripts/clock_gate_check.sh` (CI) |
+| testbench on RTL and netlists, both levels | every run passes | pass (patched bench and cases) | pass | pass | pass | sign-off bench and gatesim |
+| mutants, top | 85% of 30 and 70% of 20 | 27 of 30, 20 of 20 (patched RTL) | RTL of release 1.1 (CI) | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
+| mutants, engine | 85% of 30 and 70% of 20 | 29 of 30, 15 of 20 (patched RTL) | RTL of release 1.1 (CI) | 29 of 30, 14 of 20 | 30 of 30, 15 of 20 | sign-off mutants |
+| coverage | 90% lines and branches | pass at both levels | pass at both levels | pass at both levels | pass | sign-off coverage |
+
+### Power, releases 1.0, 1.1 and 1.2
+
+Sign-off's breakdown on the locked workload (1,107.8 us) at typical, in mW, for release 1.2 from the sign-off of top-eco-2 and engine-eco-2; its base (top-route-13, engine-route-10) reads the same to two decimals. The chip's macro part holds both engines at their own run's power and the top's six SRAMs.
+
+| Part | Chip 1.0 | Chip 1.1 | Chip 1.2 | Engine 1.0 | Engine 1.1 | Engine 1.2 |
+|---|---|---|---|---|---|---|
+| clock | 6.74 | 4.74 | 4.98 | 13.08 | 5.29 | 4.62 |
+| sequential | 4.26 | 2.52 | 2.57 | 9.01 | 3.36 | 3.43 |
+| combinational | 0.64 | 0.67 | 0.80 | 3.29 | 3.23 | 3.23 |
 | macro | 60.49 | 31.07 | 29.86 | 3.32 | 2.10 | 2.10 |
 | pad | 3.16 | 3.16 | 3.16 | 0 | 0 | 0 |
-| total | 75.30 | 42.17 | 41.33 | 28.69 | 13.98 | 13.37 |
+| total | 75.30 | 42.17 | 41.37 | 28.69 | 13.98 | 13.37 |
 
-Over the idle window (10 to 100 us of the workload, inside the first packet's receive phase, with neither engine holding a packet) the chip drew 10.31 mW in release 1.1 and 61.3 mW in release 1.0, and each engine 0.007 mW against 23.0 mW, where release 1.0's engines still clocked every register.
+Over the idle window (10 to 100 us of the workload, inside the first packet's receive phase, with neither engine holding a packet) the chip drew 10.65 mW in release 1.2, 10.31 mW in release 1.1 and 61.3 mW in release 1.0, and each engine 0.007 mW against 23.0 mW, where release 1.0's engines still clocked every register.
 
 Runs are recorded in [runs/](runs/README.rst).
 
@@ -102,9 +102,9 @@ Runs are recorded in [runs/](runs/README.rst).
 The tools needed are the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3.
 
 The test command is `make ci` (CI runs it through `.ci/run`).
-It checks that the committed cases match the reference model, runs the testbench, coverage and mutants at both levels through `signoff`, measures the decision loop, runs the clock gate check (every gate held open must change no output byte or cycle), runs the four-state check on the RTL, takes the engine through placement with its placed and floorplan checks, writes the engine's views from its global placement, synthesizes the top against them, and runs `signoff --early` on each level. It also applies the `eco/` patches to a copy and runs the testbench there at both levels (`make eco-bench`). A clean clone with an empty HOME passed all 14 steps in 12 minutes 57 seconds at commit cab7415, beside a layout run.
+It checks that the committed cases match the reference model, runs the testbench, coverage and mutants at both levels through `signoff`, measures the decision loop, runs the clock gate check (every gate held open must change no output byte or cycle), runs the four-state check on the RTL, takes the engine through placement with its placed and floorplan checks, writes the engine's views from its global placement, synthesizes the top against them, and runs `signoff --early` on each level. It also applies the `eco/` patches to a copy and runs the testbench there at both levels (`make eco-bench`). A clean clone with an empty HOME passed all 14 steps in 11 minutes 17 seconds at commit af0d991, beside sign-off runs.
 
-`make signoff` runs outside CI. It rebuilds both levels' base to GDS, checks their spares, applies the release 1.2 ECO at each level (`make engine-metal-eco-abstract`, `make top-metal-eco-gds`) with the patched RTL synthesized beside it, runs `signoff --record` on the ECO'd engine and then the ECO'd top, the power of both levels over the idle window, the project's own checks on the layouts (flat timing at slow and fast in both modes with hold held to +0.020 ns, the clock report of each level at slow and fast with the worst clock gate enables, scan shift through every chain, the four-state check on RTL and on the routed netlists, the floorplan checks and the utilization of each level), the scan capture test, the spare reports and the GDS comparison with the base, and then the board timing figures, the pin list and the hand-off views, all on the ECO'd layouts (`RELEASE_VARIANT=eco`). `make signoff-base` does the same for the base alone, and `LAYOUTS=kept` in either signs off the layouts in `build/` as they stand.
+`make signoff` runs outside CI. It rebuilds both levels' base to GDS, checks their spares, writes the hashes of the base's final databases and GDS, signs off that base in the background with its own checks (`make signoff-base` with `LAYOUTS=kept`, log in `build/signoff_base.log`), applies the release 1.2 ECO at each level on it (`make engine-metal-eco-abstract`, `make top-metal-eco-gds`) with the patched RTL synthesized beside it, runs `signoff --record` on the ECO'd engine and then the ECO'd top and `signoff --release` on both in runs of their own in the background (`build/signoff/NAME.release`), waits for the base's sign-off, and runs the power of both levels over the idle window, the project's own checks on the layouts (flat timing at slow and fast in both modes with hold held to +0.020 ns, the clock report of each level at slow and fast with the worst clock gate enables, scan shift through every chain, the four-state check on RTL and on the routed netlists, the floorplan checks and the utilization of each level), the scan capture test, the spare reports and the GDS comparison with the base, and then the board timing figures, the pin list and the hand-off views, all on the ECO'd layouts (`RELEASE_VARIANT=eco`). `make signoff-base` does the same for the base alone, and `LAYOUTS=kept` in either signs off the layouts in `build/` as they stand (with `LAYOUTS=kept`, `make signoff` leaves the base's sign-off to its own run).
 
 | Target | What it does |
 |---|---|
@@ -124,13 +124,12 @@ A stage is rerun only when the content of its inputs changes. `TOP_BUILD` moves 
 
 Release 1.2 leaves these open:
 
-- The release has not yet been built and signed off by one `make signoff` at one commit. Its base levels were built at two commits (engine d8659c0, top 5721e28), since the top's spare placement changed twice after the engine was built, and the ECO ran at later commits. An engine built again at 651b490 in a separate folder has the same netlist and timing views byte for byte and a GDS equal to engine-route-9's in every cell and layer (`scripts/gds_compare.py`), but its GDS and database files differ in bytes, as the GDS header carries the time of writing. A release's comparison with the signed-off base must therefore compare content, or the GDS writer must be given a fixed date.
-- The top's spare coverage is not met: cells that the flow adds after the clusters lie up to 996.6 um (the clock trunk) and 466.3 um (a repeater of global route's repair) from a full cluster, against 300 um (top-route-12).
-- The top's core skew at slow is 0.652 ns against 0.6 ns on the base (top-route-12), up from 0.577 ns, and has not been traced yet.
-- The ECO'd chip GDS differs from the base's in 42 Activ and 13 GatPoly fill shapes of the chip's own fill (`flow/interlocka/activ_fill.py`), so as built it changes two base masks (`scripts/gds_compare.py`, top-eco-1). The cause is not traced; the base's fill should be carried over unchanged.
+- Release 1.2 was not built and signed off by one run at one commit (ab0c487's `make signoff` has not run from an empty build folder): the release run at cd41644 built the base and the ECO and signed off the base, and its ECO sign-off steps stopped on a fault of `scripts/signoff.sh`; the ECO'd layouts were signed off at ab0c487, which changes no build input (run record, Release 1.2 release run).
+- The top's spare coverage is not met on the base: `hold5065`, a hold buffer that the repair after the clock tree puts beside an engine pin in the gap west of the forward engine, lies 355.6 um from the nearest full cluster, against 300 um (top-route-13). Three attempts are recorded in `signoff/pending`; the last, which moved the repair's new cells toward their drivers, failed legalization in the packet buffer channel.
 - The ECO's detailed router reroutes untouched neighbours of the nets whose pins moved, so nine masks change at each level (`Metal1` to `Metal5`, `Via1` to `Via4`). Holding the other wires as special nets and splicing the new wiring in would keep the upper metals, and was not tried.
-- The top's ECO (top-eco-1) leaves one net over the antenna rule, the `scan_en` net that took `u_gate_eng_fwd`'s enable (252 against 200), which jumpers did not mend and a diode may not, being a base-layer cell. Its sign-off ran without drc, lvs, coverage and mutants, and neither ECO'd level has run `--release`.
-- The pin list and board timing figures in the checkout come from the base (top-route-12), not from the ECO'd layouts, which `make signoff` uses. On the base `out_ready` has +2.854 ns of setup margin at slow: the chip accepts it up to 22.854 ns after `out_clk` against the board's 20 ns.
+- The top's ECO stage needs two tries on this base: the first routes `u_gate_eng_fwd`'s new `scan_en` net over the antenna rule (252 against 200 at `fanout4594/A` on `net4606`), and the second takes the next `scan_en` net for that gate and routes clean. The stage does this by itself, up to three tries.
+- The clock levelling of the route ECO raised the top's hold buffers from 8.95% to 9.80% of cell area (limit 10%), and one free register, `u_soft_buffer.fwd_we_q`, stays 0.045 ns below the levelling window behind its local buffer.
+- The base build's GDS and database files carry the time of writing, so two builds of the base are equal in content (netlist, DEF and every GDS layer, `scripts/gds_compare.py`) but not in bytes; the base that was signed off and the base that the ECO started from are the same files.
 
 Release 1.1 leaves these open:
 
@@ -141,6 +140,6 @@ Release 1.1 leaves these open:
 - The packet buffers' read data registers and the packet writer's word registers stay ungated: their gated trees did not fit the bands between the packet buffers (top-trial-11a) or arrived 0.3 ns late (top-trial-11b).
 - The clock trunk runs at the default wire width, not the plan's double width and spacing, since the router left double-width trunk nets open (top-trial-11c).
 - The chip's timing view in the hand-off has no arc from `clk` to `out_clk`, because `out_clk` is a generated clock on its own port and Liberty readers drop arcs related to it (STA warning 1212). The board timing sheet gives the `out_clk` edges.
-- `out_ready` had 2.9 ns of setup margin at slow against the board's 20 ns in top-route-8, since `out_clk` reaches its pin about 7 ns after `clk`. It was not measured again for release 1.1.
+- `out_ready` had 2.9 ns of setup margin at slow against the board's 20 ns in top-route-8, since `out_clk` reaches its pin about 7 ns after `clk`. Release 1.1's board timing figures (top-route-11) read +2.774 ns; release 1.2's are in the board timing figures.
 - Mutants that no port can show survive; `tb/mutants.rst` gives each reason, among them a top reset register stuck at 1 that holds every top gate open, which only power shows. The engine reaches the control bar of 14 of 20 exactly. One case of `+test=discard` runs the sample clock at 10.7 ns, faster than the specification allows, as a stress of the FIFO's empty flag.
 - Power rests on activity from a run without cell delays, so glitch power is left out, and is given at the typical corner. The chip's idle figure replaces sign-off's whole-run engine power by the engine's idle-window power (`scripts/idle_power.py`).
