@@ -376,13 +376,6 @@ estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
-
-# A third pass of spare clusters covers the cells that the repair above added, which the second pass ran too
-# early to see: in top-route-13, hold5065, a hold buffer that this repair put beside the forward engine's
-# pb_rdata[17] pin in the gap west of the engine, lay 355.6 um from the nearest full cluster against 300 um.
-insert_spare_clusters 225 "" 0.4
-clock_spare_flops $max_fanout 150
-detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
