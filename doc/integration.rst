@@ -318,12 +318,12 @@ Every spare input is tied low. The spare flops hang on leaf nets of the built cl
      - Spare cells
      - Used by the ECO
      - Worst distance from a logic cell to a full cluster, on the base
-   * - ``dfe_engine`` (engine-route-10, engine-eco-2)
+   * - ``dfe_engine`` (engine-route-11, engine-eco-3)
      - 62
      - 868
      - none
      - 124.9 um, limit 150 um
-   * - ``interlocka`` (top-route-13, top-eco-2)
+   * - ``interlocka`` (top-route-14, top-eco-3)
      - 49
      - 686
      - 16 ``sg13g2_inv_2`` (ECO 1), 1 ``sg13g2_buf_4`` (ECO 2)

@@ -4,12 +4,12 @@ Interlocka-DFE is a four-channel bidirectional soft-combining decision-feedback 
 It stores each QPSK packet of up to 1,024 symbols from four hydrophone channels, equalizes it forward and time-reversed in two identical engines (32 T/2 feedforward taps a channel, 96 feedback taps, LMS adaptation and a second-order phase tracker), scales each direction's LLRs by its running error power, merges the directions by reliability and sends two soft bits per data symbol.
 The chip is built in IHP SG13G2 with OpenROAD-flow-scripts at 100 MHz, from the chip top `interlocka` with its pad ring and the hardened partition `dfe_engine`, which is placed twice.
 
-![Routed chip top with spare cells, top-route-13](runs/top_routed.png)
+![Routed chip top with spare cells, top-route-14](runs/top_routed.png)
 
 ## Releases
 
 Release 1.2 puts clusters of spare cells into both levels' base layers and makes two changes on that base as a metal-only ECO: the training registers reset to 128 symbols (ECO 1), and every clock gate's test enable moves from `test_mode` to `scan_en`, so that scan observes the gates' enables (ECO 2). The RTL, model and case changes stand as patches in `eco/`, which make applies to a copy; the RTL, testbench and cases of the checkout are release 1.1's. The plan, its review and the ECO table are in the Interlocka-DFE specification (Spare cells, Release 1.2 ECO), the design review (rows 39 to 56) and the integration notes (Spare cells and metal-only ECOs).
-Release 1.2 was built by one `RUN=release-1.2 make signoff` in a fresh clone of commit cd41644 with `build` a link to an empty folder (base engine-route-10 and top-route-13, ECO engine-eco-2 and top-eco-2). That run built the base of both levels, signed off that same base in the background (engine SIGNOFF PASS with 29 checks, top with 30, and every own check passed but the top's spare coverage), and built both ECO stages on it. Its ECO sign-off steps then stopped with SIGNOFF ERROR, because `signoff` takes `--record` and `--release` only in runs of their own. Commit ab0c487 mends `scripts/signoff.sh` and removes the ECO's antenna row from `signoff/pending`, and changes nothing that the run builds. At ab0c487, `LAYOUTS=kept RUN=release-1.2 bash scripts/signoff.sh release` signed off and checked the ECO'd layouts that the release run had built: the engine passed sign-off with 30 checks and the release bars with 31, the top with 31 and 32, with the frozen check judged at both (no cell added, removed, resized or moved; 60 and 65 nets rerouted), and 25 of the run's 28 steps passed. The three others were the top's spare report on the base and on the ECO'd layout, and the board timing figures, which stopped on the run name and were made again by hand (`RELEASE_VARIANT=eco make board-timing RUN=top-eco-2`). So release 1.2 has not been built and signed off by one run at one commit; the run record in `runs/README.rst` gives both runs, the hashes of the base that was signed off and built on, and the trials before them.
+Release 1.2 is built and signed off at commit 437decd by one `RUN=release-1.2 make signoff` in a fresh clone with `build` a link to an empty folder (base engine-route-11 and top-route-14, ECO engine-eco-3 and top-eco-3). The run was stopped by hand once, during the metal fill of the top's base GDS, and started again in the same clone and folder at the same commit; the second invocation kept the stages whose inputs had not changed in content and ran the rest. It built the base of both levels, signed off that same base in the background (engine SIGNOFF PASS with 29 checks, top with 30), built both ECO stages on it (the top's in two tries, as below), and signed off the ECO'd layouts: the engine passed sign-off with 30 checks and the release bars with 31, the top with 31 and 32, with the frozen check judged at both (no cell added, removed, resized or moved; 60 and 65 nets rerouted). 31 of the run's 34 steps passed; the three others are the top's spare report on the base and on the ECO'd layout (open items below), and the step that waits for the base's background run, which failed on that same spare report alone. The base's netlists and DEF and every sign-off figure but the simulators' run time equal those of the first release run at cd41644 (engine-route-10, top-route-13, engine-eco-2 and top-eco-2), whose ECO sign-off had stopped on a fault of `scripts/signoff.sh` and was made at ab0c487 on its layouts. A checkout of 437decd rebuilds it with `make signoff`. The run record in `runs/README.rst` gives both runs, the hashes of the base that was signed off and built on, and the trials before them.
 
 Release 1.1 adds clock gating: 18 gates by register group in each engine, a gate on each engine's clock that stops it while it holds no packet, and 9 gates on the top's own groups and idle units (Interlocka-DFE specification, Clock gating). Function, cycles per symbol and latency are those of release 1.0, and the locked testbench passes unchanged.
 Release 1.1 is built and signed off at commit fd334cf by one `RUN=top-route-11 make signoff` in a fresh clone with `build` a link to an empty folder (engine-route-8, top-route-11). All 22 steps of the run passed, and both levels passed sign-off and `--release`. A checkout of fd334cf rebuilds it with `make signoff`. Both power targets are met, at 42.17 mW for the chip and 13.98 mW for an engine. The run record in `runs/README.rst` gives the trials, the causes and what was not checked.
@@ -19,7 +19,7 @@ Release 1.0 has no clock gate. Its layouts were built at commit a9def9f, signed 
 
 ## Targets and results
 
-Release 1.2's figures come from the sign-off of the ECO'd layouts (engine-eco-2, top-eco-2) at ab0c487 and its base's from the base's sign-off in the release run at cd41644 (engine-route-10, top-route-13), both on the layouts that the release run built; release 1.1's from its release run (engine-route-8, top-route-11), release 1.0's from its own (engine-route-5, top-route-8). Insertion for release 1.2 is the latest clock pin of any group at slow, the engines' internal insertion included.
+Release 1.2's figures come from its release run at 437decd: the sign-off of the ECO'd layouts (engine-eco-3, top-eco-3) and, for its base, the base's sign-off in the same run (engine-route-11, top-route-14); release 1.1's from its release run (engine-route-8, top-route-11), release 1.0's from its own (engine-route-5, top-route-8). Insertion for release 1.2 is the latest clock pin of any group at slow, the engines' internal insertion included.
 
 | Target | Limit | Release 1.2 | Release 1.2 base | Release 1.1 | Release 1.0 | Run and check |
 |---|---|---|---|---|---|---|
@@ -54,7 +54,7 @@ Release 1.2's figures come from the sign-off of the ECO'd layouts (engine-eco-2,
 
 ### Power, releases 1.0, 1.1 and 1.2
 
-Sign-off's breakdown on the locked workload (1,107.8 us) at typical, in mW, for release 1.2 from the sign-off of top-eco-2 and engine-eco-2; its base (top-route-13, engine-route-10) reads the same to two decimals. The chip's macro part holds both engines at their own run's power and the top's six SRAMs.
+Sign-off's breakdown on the locked workload (1,107.8 us) at typical, in mW, for release 1.2 from the sign-off of top-eco-3 and engine-eco-3; its base (top-route-14, engine-route-11) reads the same to two decimals. The chip's macro part holds both engines at their own run's power and the top's six SRAMs.
 
 | Part | Chip 1.0 | Chip 1.1 | Chip 1.2 | Engine 1.0 | Engine 1.1 | Engine 1.2 |
 |---|---|---|---|---|---|---|
@@ -124,9 +124,9 @@ A stage is rerun only when the content of its inputs changes. `TOP_BUILD` moves 
 
 Release 1.2 leaves these open:
 
-- Release 1.2 was not built and signed off by one run at one commit (ab0c487's `make signoff` has not run from an empty build folder): the release run at cd41644 built the base and the ECO and signed off the base, and its ECO sign-off steps stopped on a fault of `scripts/signoff.sh`; the ECO'd layouts were signed off at ab0c487, which changes no build input (run record, Release 1.2 release run).
-- The top's spare coverage is not met on the base: `hold5065`, a hold buffer that the repair after the clock tree puts beside an engine pin in the gap west of the forward engine, lies 355.6 um from the nearest full cluster, against 300 um (top-route-13). Three attempts are recorded in `signoff/pending`; the last, which moved the repair's new cells toward their drivers, failed legalization in the packet buffer channel.
-- The ECO's detailed router reroutes untouched neighbours of the nets whose pins moved, so nine masks change at each level (`Metal1` to `Metal5`, `Via1` to `Via4`). Holding the other wires as special nets and splicing the new wiring in would keep the upper metals, and was not tried.
+- The top's spare coverage is not met on the base: `hold5065`, a hold buffer that the repair after the clock tree puts beside an engine pin in the gap west of the forward engine, lies 355.6 um from the nearest full cluster, against 300 um (top-route-14, as top-route-13). Four attempts are recorded in `signoff/pending`. The third moved the repair's new cells toward their drivers and failed legalization in the packet buffer channel. The fourth, a third spare pass after that repair, met the limit (239.5 um, top-route-15) and its base signed off, but the top's ECO on that base broke the antenna rule on `net4589`, a `scan_en` net that the ECO does not touch and that its detailed router rerouted without the base's Metal5 jump (374.17 against 200); the pass was taken out again (49beac6).
+- The top's spare report fails on the ECO'd layout as well: the 5 clusters that gave the ECO its 17 spares are no longer full, and `place3864` lies 528.0 um from the nearest full cluster (top-eco-3, as top-eco-2). The report judges the ECO'd layout by the base's rule, and the miss stands as a listed failure of the release run.
+- The ECO's detailed router reroutes untouched neighbours of the nets whose pins moved, so nine masks change at each level (`Metal1` to `Metal5`, `Via1` to `Via4`), and on another base it broke the antenna rule on such a neighbour (above). Holding the other wires as special nets and splicing the new wiring in would keep the upper metals and the untouched nets, and was not tried.
 - The top's ECO stage needs two tries on this base: the first routes `u_gate_eng_fwd`'s new `scan_en` net over the antenna rule (252 against 200 at `fanout4594/A` on `net4606`), and the second takes the next `scan_en` net for that gate and routes clean. The stage does this by itself, up to three tries.
 - The clock levelling of the route ECO raised the top's hold buffers from 8.95% to 9.80% of cell area (limit 10%), and one free register, `u_soft_buffer.fwd_we_q`, stays 0.045 ns below the levelling window behind its local buffer.
 - The base build's GDS and database files carry the time of writing, so two builds of the base are equal in content (netlist, DEF and every GDS layer, `scripts/gds_compare.py`) but not in bytes; the base that was signed off and the base that the ECO started from are the same files.
