@@ -22,7 +22,7 @@ Chip ports
    * - ``smp_clk``
      - in
      - west
-     - sample clock, 20 MHz, asynchronous to ``clk``
+     - sample clock, at most 20 MHz, asynchronous to ``clk``
    * - ``smp_data[7:0]``
      - in
      - west
@@ -89,6 +89,7 @@ Sample port
 A byte is transferred at a rising edge of ``smp_clk`` at which ``smp_valid`` is high.
 The board drives ``smp_data``, ``smp_tag`` and ``smp_valid`` between 2 ns and 22 ns after each rising edge of ``smp_clk``, and the chip samples them at the next rising edge.
 The port has no flow control. The chip takes every byte, and the core reads the 16-entry crossing FIFO faster than bytes can arrive.
+``smp_clk`` runs at most at 20 MHz. A byte taken at one rising edge is written into the crossing FIFO at the next, so ``smp_clk`` must give at least one rising edge after the last byte of a packet before it stops.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +133,7 @@ A packet is accepted or dropped whole. A dropped packet changes no configuration
    * - first byte (tag 1 or 2) while a sample or configuration packet is being received
      - the open packet is dropped, and the new first byte opens a new packet
    * - sample packet whose first byte arrives while a packet is held, waits for equalization or is being equalized
-     - the whole packet, up to its last byte, is ignored, and the error bit is set at its first byte
+     - ignored up to its last byte, or up to the next first byte, which opens a new packet; the error bit is set at its first byte
    * - body or last byte while no packet is open
      - ignored, error bit set
    * - configuration packet with an even number of bytes, or with only its address byte
@@ -210,7 +211,7 @@ Register 15 is a command: committing any value to it clears the sticky error bit
      - none
      - clears the sticky error bit
 
-An out-of-range value of ``FF_WORDS`` is clamped to 1 or 16, and ``FB_TAPS``, ``TRAIN_HEAD`` and ``TRAIN_TAIL`` are clamped to their maximum. The registers with the range 0 to 15 keep the low four bits of the value.
+Values are unsigned. An out-of-range value of ``FF_WORDS`` is clamped to 1 or 16, and ``FB_TAPS``, ``TRAIN_HEAD`` and ``TRAIN_TAIL`` are clamped to their maximum. The registers with the range 0 to 15 keep the low four bits of the value.
 
 At the last byte of each accepted sample packet the committed registers and the packet's symbol count ``N`` are copied into the packet record.
 Equalization, merge and output of that packet use only its record, so a configuration packet takes effect from the next sample packet that completes after it.
@@ -403,12 +404,12 @@ A packet passes through four phases, and each shared resource has one owner in e
      - last byte taken by the receiver
 
 Equalization starts when a packet is held and the soft-output SRAMs are free, that is when the previous packet's output has been taken.
-The start, from the last byte at the sample port to both engines' ``start``, takes at most 300 ``clk`` cycles.
+Both engines' ``start`` follows within 300 ``clk`` cycles of the packet's last byte at the sample port or, for a packet that waits for the soft-output SRAMs, of the transfer of the previous packet's last output byte.
 
 Output port
 -----------
 
-``out_clk`` is ``clk`` divided by four with a 50% duty cycle.
+``out_clk`` is ``clk`` divided by four with a 50% duty cycle. It is low while the core domain is in reset and runs at all other times, also while only the sample domain is in reset.
 ``out_data``, ``out_valid`` and ``out_sop`` are registered on ``clk`` and change only one ``clk`` cycle (10 ns) after a rising edge of ``out_clk``, so they are stable from 10 ns to 50 ns after that edge.
 The receiver samples them at the next rising edge of ``out_clk``, where a byte is transferred if ``out_valid`` and ``out_ready`` are both high.
 The receiver drives ``out_ready`` no later than 20 ns after a rising edge of ``out_clk`` and holds it until the next rising edge. The chip samples ``out_ready`` 30 ns after the rising edge of ``out_clk`` that precedes the transfer edge.
@@ -417,6 +418,7 @@ The board load is 10 pF, and the receiver needs 18 ns of setup and 2 ns of hold.
 An output packet holds two bytes per data symbol, in symbol order, the merged I LLR and then the merged Q LLR.
 Data symbols are ``TRAIN_HEAD`` to ``N - TRAIN_TAIL - 1`` of the packet record. ``out_sop`` is high with the first byte.
 ``out_valid`` stays high from the first byte to the last byte of a packet while bytes remain. A byte stays on the port until it is transferred.
+The first byte of a packet is on the port within 16 ``clk`` cycles of the end of its merge.
 
 Status lines
 ------------
@@ -429,12 +431,14 @@ Status lines
      - Meaning
    * - 0
      - busy
-     - high from the first byte of a sample packet that is being received until the last output byte of every packet held in the chip has been transferred
+     - high from the first byte of a sample packet that is being received until the last output byte of every packet held in the chip has been transferred. An ignored sample packet does not set it.
    * - 1
      - error
      - set by any dropped packet or stray byte, cleared by ``rst_n`` or by register 15
 
 Both are registered on ``clk``.
+Each line follows the event that changes it within one ``smp_clk`` cycle plus eight ``clk`` cycles of the ``smp_clk`` edge that takes the byte, and within four ``clk`` cycles of the ``out_clk`` edge that transfers the last output byte.
+So ``busy`` can fall for a few cycles where the last output byte is transferred just before the first byte of a new packet has crossed into the core domain.
 
 Resets
 ------
@@ -457,6 +461,7 @@ The sample domain therefore never leaves reset before the core domain.
    * - first byte accepted
      - at the first rising edge of ``smp_clk`` after the sample domain leaves reset
 
+``rst_n`` may also be asserted while ``smp_clk`` is stopped, for the same minimum time. The sample domain then leaves reset at the second rising edge of ``smp_clk`` after the core domain.
 While the core domain is in reset the sample domain is in reset too, so the sample port accepts nothing.
 While only the sample domain is in reset (``smp_clk`` stopped or not yet through its synchronizer) the core is idle, holds its registers at their reset values and accepts nothing.
 A reset in mid-packet loses every packet in the chip, restores the default configuration and clears the status lines.

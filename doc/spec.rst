@@ -522,8 +522,7 @@ Release 1.1 stops the clock of such register groups, and of each whole engine wh
 
 Every gated clock comes from the wrapper ``clock_gate`` (``rtl/common``), which holds one ``sg13g2_slgcp_1``.
 The cell's latch takes the enable while ``CLK`` is low and passes the next rising edge only if the enable was high.
-Its test enable ``SCE`` is driven by ``test_mode``, so every gate is open in ``shift``, in shift cycles and in the capture cycle alike, and scan reaches every register exactly as in release 1.0.
-Scan therefore never observes a gate's enable. A stuck-at fault on an enable is found only by functional test, and scan coverage does not count it.
+Its test enable ``SCE`` is driven by ``scan_en``, so every gate is open in shift cycles and follows its enable in the capture cycle.
 
 Rules
 ^^^^^
@@ -794,7 +793,7 @@ Test
 
 ``shift`` covers both the shift cycles and the capture cycle (``test_mode`` high, ``scan_en`` low), so capture paths are timed with every flop on ``clk`` and without the asynchronous exceptions of ``func``.
 The ``smp_clk`` test clock mux, the reset synchronizer bypass and the SRAM disable are all controlled by ``test_mode``.
-``scan_en`` selects only the scan path of each scan flop.
+``scan_en`` selects the scan path of each scan flop and drives the test enable ``SCE`` of every clock gate (Clock gating).
 
 Scan uses four chains. Chains 0 and 1 run through ``u_eng_fwd`` and chains 2 and 3 through ``u_eng_rev``, two in each engine.
 The top's flops are split by location into four segments, each inserted after its engine's ``scan_out`` pin, so that the engines' inputs stay as the RTL connects them.
