@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 RELEASE_VARIANT ?= base
 export RELEASE_VARIANT
 
-.PHONY: all cases model-check bench bench-engine mutants engine-check-floorplan engine-early top-early early xcheck engine-clock-report top-clock-report flat-timing scan-shift scan-capture idle-power board-timing ci signoff signoff-base handoff clean eco-src eco-bench
+.PHONY: all cases model-check bench bench-engine mutants engine-check-floorplan engine-early top-early early xcheck engine-clock-report top-clock-report flat-timing scan-shift scan-capture idle-power board-timing ci signoff signoff-base handoff clean eco-src eco-bench eco-model-check
 
 all: ci
 

@@ -106,6 +106,7 @@ The port has no flow control. The chip takes every byte, and the core reads the 
      - last byte of any packet
 
 A sample packet carries, for each symbol ``n`` and for each channel ``c`` from 0 to 3, sample ``2n`` and then sample ``2n+1``.
+Sample ``2n`` is expected to carry the main path of symbol ``n``, and sample ``2n+1`` lies half a symbol later. Both engines start their cursor on sample ``2n``.
 Each sample is sent as I high byte, I low byte, Q high byte, Q low byte, so one symbol takes 32 bytes.
 The first byte carries tag 1 and the last byte tag 3. I and Q are 16-bit two's complement.
 
@@ -664,7 +665,7 @@ Local sample ``m`` of channel ``c`` is ``x_c[m]``, and ``x_c[m] = 0`` where ``m`
 Feedforward filter
 ~~~~~~~~~~~~~~~~~~
 
-With ``a = (W + 1) >>> 1``, tap ``k`` (0 to ``2W - 1``) of channel ``c`` sees local sample ``m = 2(n + a) + 1 - k`` for symbol ``n``.
+With ``a = (W + 1) >>> 1``, except ``a = 0`` at ``W = 1``, tap ``k`` (0 to ``2W - 1``) of channel ``c`` sees local sample ``m = 2(n + a) + 1 - k`` for symbol ``n``.
 So tap pair ``j = k >>> 1`` reads local word ``n + a - j``, even taps the upper sample and odd taps the lower one.
 The feedforward sum is
 
@@ -752,7 +753,8 @@ with the ``cs, sn`` of symbol ``n``. With ``round_s(v) = (v + 2^(s-1)) >>> s`` f
 where ``D'[k]`` is position ``k + 1`` of the feedback line after ``d[n]`` has been shifted in, that is ``d[n - 1 - k]``, or 0.
 Each component is rounded and saturated on its own. No update follows the last symbol of a packet.
 
-At ``start`` every feedforward coefficient is 0 except tap ``2a + 1`` (local sample ``2n``) of each channel, which is 4096 + 0j, and every feedback coefficient is 0.
+At ``start`` every feedforward coefficient is 0 except the cursor of each channel, which is 4096 + 0j, and every feedback coefficient is 0.
+The cursor is tap ``2a + 1`` (local sample ``2n``) in the forward engine and tap ``2a`` (local sample ``2n + 1``) in the reverse engine, so in both engines it is packet sample ``2p`` of the symbol ``p`` being equalized.
 Taps beyond ``2W`` and ``K`` are neither read nor written.
 
 Error power and soft output

@@ -70,3 +70,7 @@ eco-bench: eco-src
 	signoff run signoff/interlocka_eco.toml --only lock,design,bench --out build/signoff/interlocka_eco.bench || rc=1; \
 	signoff run signoff/dfe_engine_eco.toml --only lock,design,bench --out build/signoff/dfe_engine_eco.bench || rc=1; \
 	exit $$rc
+
+# cases and property checks of the patched model
+eco-model-check: eco-src
+	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --check && $(PYTHON) model/check_rotation.py && $(PYTHON) model/check_start.py

@@ -17,6 +17,7 @@ step model-check make model-check
 step bench-top signoff run signoff/interlocka.toml --only lock,design,bench,mutants,coverage
 step bench-engine signoff run signoff/dfe_engine.toml --only lock,design,bench,mutants,coverage
 step eco-bench make eco-bench
+step eco-model-check make eco-model-check
 step decision-loop scripts/decision_loop.sh
 step clock-gate-check scripts/clock_gate_check.sh
 step xcheck make xcheck
