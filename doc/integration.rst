@@ -339,7 +339,7 @@ Every spare input is tied low. The spare flops hang on leaf nets of the built cl
      - Nets
      - Masks
    * - 1
-     - With random channel phases the model reads a merged symbol error rate of 0.368 at 32 training symbols and none from 128, and the interface asks a transmitter for 128.
+     - With random channel phases the model reads a merged symbol error rate of 0.357 at 32 training symbols and none from 128, and the interface asks a transmitter for 128.
      - ``TRAIN_HEAD`` and ``TRAIN_TAIL`` and the packet record's copies reset to 128: bits 5 and 7 of the four registers store the other polarity, with a spare inverter at D and one at Q
      - 16 spare inverters in the top, no cell added, removed, moved or resized
      - 16 new nets and the 16 D and Q nets of the 8 bits

@@ -249,49 +249,49 @@ Run: ``python3 model/training_study.py --lengths 0 8 16 32 48 64 96 128 192 256 
    * - 0
      - 256
      - 0.790
-     - 0.781
+     - 0.776
      - 0.853 ± 0.049
-     - 146
-     - 0.946
+     - 145
+     - 0.941
    * - 8
      - 272
-     - 0.563
-     - 0.528
-     - 0.714 ± 0.064
-     - 131
-     - 0.867
+     - 0.562
+     - 0.551
+     - 0.728 ± 0.062
+     - 132
+     - 0.873
    * - 16
      - 288
      - 0.469
-     - 0.420
-     - 0.605 ± 0.067
-     - 122
-     - 0.817
+     - 0.426
+     - 0.622 ± 0.067
+     - 121
+     - 0.811
    * - 32
      - 320
      - 0.265
-     - 0.225
-     - 0.368 ± 0.064
-     - 88
-     - 0.617
+     - 0.218
+     - 0.357 ± 0.065
+     - 81
+     - 0.574
    * - 48
      - 352
      - 0.117
-     - 0.126
-     - 0.151 ± 0.044
-     - 51
-     - 0.385
+     - 0.110
+     - 0.139 ± 0.041
+     - 49
+     - 0.372
    * - 64
      - 384
-     - 0.038
-     - 0.039
-     - 0.032 ± 0.017
-     - 18
-     - 0.162
+     - 0.037
+     - 0.032
+     - 0.028 ± 0.013
+     - 19
+     - 0.169
    * - 96
      - 448
      - 0.0009
-     - 0.0006
+     - 0.0008
      - 0
      - 0
      - 0.019
@@ -320,7 +320,7 @@ Run: ``python3 model/training_study.py --lengths 0 8 16 32 48 64 96 128 192 256 
 Errors come in whole packets.
 A direction either converges within its training block or diverges after it and then decides at about the rate of random QPSK decisions (0.75).
 Where both directions diverge their reliabilities fall to 0 or 1 and most merged LLRs round to 0, which is why the merged rate can exceed both directional rates.
-At 96 symbols a few directional errors remain (about one symbol in 1,100 forward), although none reached the merged output.
+At 96 symbols a few directional errors remain (about one symbol in 1,100 in each direction), although none reached the merged output.
 From 128 symbols upwards no symbol was wrong in either direction, so 128 is the shortest length with margin.
 The specification sets no error rate for the merged output, and the figures above are stated as measured.
 
@@ -335,7 +335,7 @@ Two further runs repeat 96 and 128 symbols at a lower SNR and with longer packet
      - Failed packets at ``L`` = 128
    * - ``--lengths 64 96 128 --packets 96 --snr 15``
      - 15 dB SNR
-     - 0 of 96 (forward rate 0.0018)
+     - 1 of 96 (rate 0.0018 in each direction)
      - 0 of 96
    * - ``--lengths 96 128 --packets 64 --data 768``
      - 768 data symbols (``N`` = 960 and 1,024)
@@ -352,23 +352,23 @@ No step size or loop gain tried lets 32 symbols do the work of 128 with random p
      - ``L`` = 32
      - ``L`` = 64
    * - defaults
-     - 21
+     - 19
      - 7
    * - ``--mu-ff 7``
      - 48
      - 48
    * - ``--mu-ff 8``
      - 31
-     - 11
+     - 12
    * - ``--mu-ff 10``
-     - 28
-     - 18
-   * - ``--mu-fb 10``
+     - 30
      - 21
+   * - ``--mu-fb 10``
+     - 22
      - 2
    * - ``--kp 5``
-     - 27
-     - 10
+     - 25
+     - 7
 
 Packet sequence
 ---------------

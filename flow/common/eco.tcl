@@ -212,10 +212,21 @@ proc eco_take_spare {kinds x y} {
 
 # a spare inverter with its input on a net, driving a new net
 proc eco_inverter {input_net x y name} {
-  set spare [eco_take_spare {sg13g2_inv_2} $x $y]
-  eco_move_pin [$spare findITerm A] $input_net
+  return [eco_spare_gate sg13g2_inv_2 [dict create A $input_net] $x $y $name]
+}
+
+# the nearest spare of a kind with its inputs on the given nets (pin name, net), driving a new net
+proc eco_spare_gate {kind inputs x y name} {
+  set spare [eco_take_spare [list $kind] $x $y]
+  dict for {pin net} $inputs {
+    eco_move_pin [$spare findITerm $pin] $net
+  }
   set output [odb::dbNet_create [ord::get_db_block] $name]
-  [$spare findITerm Y] connect $output
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
   eco_touch $output
   return $output
 }
@@ -244,6 +255,161 @@ proc eco_scan_only {iterm} {
     }
   }
   return 1
+}
+
+# sequential cells end a cone
+proc eco_is_sequential {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[lh]|s?lgcp|sdf)} [$master getName]]}
+}
+
+# registers and macro pins that a net reaches through logic, as instance/pin names
+proc eco_endpoints {net} {
+  set key [$net getName]
+  if {[dict exists $::eco_endpoint_memo $key]} {
+    return [dict get $::eco_endpoint_memo $key]
+  }
+  dict set ::eco_endpoint_memo $key {}
+  set ends [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[eco_is_sequential $inst]} {
+      dict set ends "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach end [eco_endpoints [$output getNet]] {
+          dict set ends $end 1
+        }
+      }
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        dict set ends "port/[$bterm getName]" 1
+      }
+    }
+  }
+  set ends [dict keys $ends]
+  dict set ::eco_endpoint_memo $key $ends
+  return $ends
+}
+
+proc eco_only_reaches {net pattern} {
+  set ends [eco_endpoints $net]
+  if {![llength $ends]} {
+    return 0
+  }
+  foreach end $ends {
+    if {![regexp $pattern $end]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The loads in a register's fan-out cone that lead only to endpoints matching pattern, on nets that also
+# lead elsewhere. Those loads are where a change that only the matching endpoints should see goes in.
+proc eco_cone_cut {source pattern} {
+  set ::eco_endpoint_memo [dict create]
+  set cut {}
+  set seen [dict create [$source getName] 1]
+  set pending [list $source]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[eco_only_reaches $net $pattern]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[eco_is_sequential $inst]} {
+        if {[regexp $pattern "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+          lappend cut $iterm
+        }
+        continue
+      }
+      set pure 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          if {![eco_only_reaches [$output getNet] $pattern]} {
+            set pure 0
+            if {![dict exists $seen [[$output getNet] getName]]} {
+              dict set seen [[$output getNet] getName] 1
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      }
+      if {$pure} {
+        lappend cut $iterm
+      }
+    }
+  }
+  return $cut
+}
+
+# Logic value of a net for given values of some nets, through the combinational cells that drive it
+proc eco_value {net values} {
+  set name [$net getName]
+  if {[dict exists $values $name]} {
+    return [dict get $values $name]
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || [eco_is_sequential [$driver getInst]]} {
+    error "eco: $name depends on more than [dict keys $values]"
+  }
+  set inst [$driver getInst]
+  set in [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set in [[$iterm getMTerm] getName] [eco_value [$iterm getNet] $values]
+    }
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_([a-z0-9]+?)_\d+$} $master -> kind]} {
+    error "eco: no function for $master"
+  }
+  dict with in {}
+  switch -- $kind {
+    inv { return [expr {!$A}] }
+    buf - dlygate4sd3 - dlygate4sd2 - dlygate4sd1 { return $A }
+    nand2 { return [expr {!($A && $B)}] }
+    nand2b { return [expr {!(!$A_N && $B)}] }
+    nand3 { return [expr {!($A && $B && $C)}] }
+    nand3b { return [expr {!(!$A_N && $B && $C)}] }
+    nand4 { return [expr {!($A && $B && $C && $D)}] }
+    nor2 { return [expr {!($A || $B)}] }
+    nor2b { return [expr {!($A || !$B_N)}] }
+    nor3 { return [expr {!($A || $B || $C)}] }
+    nor4 { return [expr {!($A || $B || $C || $D)}] }
+    and2 { return [expr {$A && $B}] }
+    and3 { return [expr {$A && $B && $C}] }
+    and4 { return [expr {$A && $B && $C && $D}] }
+    or2 { return [expr {$A || $B}] }
+    or3 { return [expr {$A || $B || $C}] }
+    or4 { return [expr {$A || $B || $C || $D}] }
+    xor2 { return [expr {$A ^ $B}] }
+    xnor2 { return [expr {!($A ^ $B)}] }
+    a21oi { return [expr {!(($A1 && $A2) || $B1)}] }
+    a21o { return [expr {($A1 && $A2) || $B1}] }
+    o21ai { return [expr {!(($A1 || $A2) && $B1)}] }
+    a22oi { return [expr {!(($A1 && $A2) || ($B1 && $B2))}] }
+    mux2 { return [expr {$S ? $A1 : $A0}] }
+    default { error "eco: no function for $master" }
+  }
 }
 
 # ECO 1: a register bit changes its reset value by storing the other polarity, with a spare inverter at D
