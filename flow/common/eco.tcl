@@ -215,11 +215,40 @@ proc eco_inverter {input_net x y name} {
   return [eco_spare_gate sg13g2_inv_2 [dict create A $input_net] $x $y $name]
 }
 
+# A net of the same signal with room for one more load: the net itself, a net of its buffer tree near the
+# point, or else a spare buffer that takes two of the net's loads and the new one.
+proc eco_room_net {net x y} {
+  if {[llength [eco_input_loads $net]] < $::eco_max_fanout} {
+    return $net
+  }
+  set copy [eco_nearest_net [eco_buffer_tree $net] $x $y 1000]
+  if {$copy ne "NULL"} {
+    return $copy
+  }
+  set spare [eco_take_spare {sg13g2_buf_4} $x $y]
+  lassign [[$spare findITerm A] getAvgXY] found spare_x spare_y
+  set loads {}
+  foreach iterm [eco_input_loads $net] {
+    lassign [$iterm getAvgXY] found load_x load_y
+    lappend loads [list [expr {abs($load_x - $spare_x) + abs($load_y - $spare_y)}] $iterm]
+  }
+  set output [odb::dbNet_create [ord::get_db_block] eco_[string trim [regsub -all {[^A-Za-z0-9]+} [$net getName] _] _]_split]
+  [$spare findITerm X] connect $output
+  eco_touch $output
+  foreach entry [lrange [lsort -real -index 0 $loads] 0 1] {
+    eco_move_pin [lindex $entry 1] $output
+  }
+  eco_move_pin [$spare findITerm A] $net
+  puts "eco: [$net getName] is at the fanout limit, so [$spare getName] takes two of its loads"
+  return $output
+}
+
 # the nearest spare of a kind with its inputs on the given nets (pin name, net), driving a new net
 proc eco_spare_gate {kind inputs x y name} {
   set spare [eco_take_spare [list $kind] $x $y]
+  lassign [$spare getLocation] spare_x spare_y
   dict for {pin net} $inputs {
-    eco_move_pin [$spare findITerm $pin] $net
+    eco_move_pin [$spare findITerm $pin] [eco_room_net $net $spare_x $spare_y]
   }
   set output [odb::dbNet_create [ord::get_db_block] $name]
   foreach iterm [$spare getITerms] {
