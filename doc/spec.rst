@@ -889,10 +889,11 @@ Spare gates, ties and their nets are ``dont_touch``, which keeps them out of tim
 The spare flop is not ``dont_touch``, because the tree builder stops on such a flop, but its inputs other than ``CLK`` carry only tie nets, which repair does not buffer.
 The global placement check of CI notes the tied spare flops and leaves them to the tree.
 
-Release 1.2 ECO
+Metal-only ECOs
 ---------------
 
-Release 1.2 is the release 1.1 design with spare cells in its base layers, plus two changes made in metal on that base.
+Release 1.2 is the release 1.1 design with spare cells in its base layers, plus two changes made in metal on that base (ECOs 1 and 2).
+Release 1.3 adds two more in the engine, on the same base, which mend the equalizer's start (ECOs 3 and 4).
 The RTL, model and test changes stand as patches in ``eco/``, which make applies to a copy of the tree.
 A scripted stage at each level starts from the base's final database and makes the changes by connecting spares and moving pins between nets.
 It adds, removes, moves and resizes no base-layer cell, fill included.
@@ -915,6 +916,16 @@ It adds, removes, moves and resizes no base-layer cell, fill included.
      - both (18 gates in each engine, 11 in the top)
      - 29 ``SCE`` pins (18 in the engine and 11 in the top) leave the ``test_mode`` buffer nets for ``scan_en`` buffer nets
      - none, or a ``sg13g2_buf_4`` where no ``scan_en`` net near a gate has room under the fanout limit
+   * - 3
+     - at ``FF_WORDS`` = 1 the window's word offset ``a`` is 0
+     - ``dfe_engine`` (``sample_fetch``, ``eng_ctrl``)
+     - the 3 loads of ``W[0] ^ W[1]`` (nets ``_17307_`` and ``net8139``) that lead only to the fetch address, the fetch request and the start cursor move to that term AND ``W[4:1] != 0``
+     - 2 NOR gates, 1 inverter, 1 ``sg13g2_a21oi_1``
+   * - 4
+     - the reverse engine starts its cursor on tap ``2a``
+     - ``dfe_engine`` (``eng_ctrl``)
+     - the start cursor's compare reads ``init_count[0] ^ reverse_q`` through a copy of the NAND gate that took ``init_count[0]``
+     - 1 inverter, 1 ``sg13g2_mux2_1``, 1 NAND gate
 
 A register that resets to 1 is built by synthesis as a reset-to-0 flop that stores the complement, with an inverter at D and one at Q.
 ECO 1 therefore inverts the polarity that each of the 8 bits stores: bit 5 stored the complement of its value and now stores the value, bit 7 the reverse.
@@ -930,6 +941,13 @@ Every other ``SCE`` pin moves to the nearest ``scan_en`` net that drives fewer t
 A ``test_mode`` buffer left without loads stays in place with its input connected.
 In ``shift`` the new paths run from the ``scan_en`` pad or pin to the gates' latches, and sign-off times them there, because ``scan_en`` is free in that mode.
 In ``func`` both ``scan_en`` and ``test_mode`` are low, so the gates see the same value as before.
+
+ECOs 3 and 4 follow the RTL's change, which only the registers of the fetch address, the fetch request and the start coefficient see.
+The ECO script finds the loads in the fan-out cone of ``ff_words_q[0]`` (or ``init_count[0]``) whose own cones lead only to those registers, on nets whose cones also lead elsewhere, and evaluates each such net over the 32 values of ``W``.
+A net whose value at ``W`` = 1 must change is 1 there, and the script checks that its new value is its old value AND ``W[4:1] != 0`` at every ``W`` before it moves the loads.
+For ECO 4 the one load in ``init_count[0]``'s cone that leads to the start coefficient moves to a spare copy of its gate, whose ``init_count[0]`` input takes ``init_count[0] ^ reverse_q`` from a spare inverter and multiplexer.
+The configuration registers are static during a packet, so the new gates sit on paths that change only between packets.
+Sign-off's equivalence check proves the ECO'd netlist against the patched RTL synthesized with the base's settings.
 The engine is changed once and placed twice, so both instances take its ECO'd layout, and the top's ECO reads the ECO'd engine views.
 
 The ECO routes the nets whose pins changed, with their global routes on ``Metal2`` and ``Metal3``.

@@ -112,7 +112,7 @@ engine-routed-image: engine-final
 	  ENGINE_IMAGE=$(ENGINE_WORK)/engine_routed_full.png openroad -no_init -exit flow/dfe_engine/image.tcl
 	convert $(ENGINE_WORK)/engine_routed_full.png -colors 32 $(ENGINE_WORK)/engine_routed.png
 
-# Release 1.2 ECO on the base's final database, as the flow variant eco. It needs the base's fill rules and
+# Metal-only ECO on the base's final database, as the flow variant eco. It needs the base's fill rules and
 # its SDC under the flow's own names
 ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/ihp-sg13g2/dfe_engine/eco
 ENGINE_ECO_ORFS = $(ENGINE_ORFS) FLOW_VARIANT=eco ECO_TCL=$(abspath flow/common/eco.tcl)

@@ -109,7 +109,7 @@ top-routed-image: top-final
 	  TOP_IMAGE=$(TOP_BUILD)/top_routed_full.png openroad -no_init -exit $(TOP_ROOT)/flow/interlocka/image.tcl
 	convert $(TOP_BUILD)/top_routed_full.png -colors 32 $(TOP_BUILD)/top_routed.png
 
-# Release 1.2 ECO on the base's final database, as the flow variant eco, with the ECO'd engine's views and GDS
+# Metal-only ECO on the base's final database, as the flow variant eco, with the ECO'd engine's views and GDS
 TOP_METAL_ECO_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/interlocka/eco
 TOP_METAL_ECO_VIEWS = $(TOP_BUILD)/engine_views_eco
 TOP_METAL_ECO_ENGINE_GDS = $(TOP_ROOT)/build/dfe_engine/results/ihp-sg13g2/dfe_engine/eco/6_final.gds
@@ -117,6 +117,7 @@ TOP_METAL_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=
   NUM_CORES=5 FLOW_VARIANT=eco ENGINE_VIEWS=$(TOP_METAL_ECO_VIEWS) ENGINE_GDS=$(TOP_METAL_ECO_ENGINE_GDS) \
   ECO_TCL=$(TOP_ROOT)/flow/common/eco.tcl
 TOP_METAL_ECO_INPUTS = $(TOP_STAMPS)/final.sha256 $(TOP_CONFIG) $(TOP_ROOT)/flow/interlocka/eco.tcl \
+  $(TOP_ROOT)/flow/interlocka/eco_avoid.txt \
   $(TOP_ROOT)/flow/common/eco.tcl $(addprefix $(TOP_METAL_ECO_VIEWS)/dfe_engine,.lef _slow.lib _typ.lib _fast.lib)
 TOP_METAL_ECO_GDS = $(TOP_METAL_ECO_RESULTS)/6_final_filled.gds
 
@@ -137,9 +138,12 @@ endef
 top-metal-eco-views:
 	$(TOP_ROOT)/flow/interlocka/engine_views.py $(TOP_ROOT)/build/dfe_engine/abstract_eco $(TOP_METAL_ECO_VIEWS)
 
+# eco_avoid.txt starts the tries with the gate and scan_en net that broke the antenna rule in the first try
+# on this base in every run so far, so that the first try takes the route that the second took
 top-metal-eco: top-final top-metal-eco-views
 	$(call top_metal_eco_stage,metal_eco,$(TOP_METAL_ECO_INPUTS),$(TOP_METAL_ECO_RESULTS)/6_1_fill.odb,\
 	  rm -rf $(TOP_METAL_ECO_RESULTS) && mkdir -p $(TOP_METAL_ECO_RESULTS) && \
+	  cp $(TOP_ROOT)/flow/interlocka/eco_avoid.txt $(TOP_METAL_ECO_RESULTS)/eco_avoid.txt && \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_METAL_ECO_RESULTS)/6_eco_base.odb && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_METAL_ECO_RESULTS)/6_eco_base.sdc && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_METAL_ECO_RESULTS)/5_route.sdc && \

@@ -8,7 +8,10 @@ The chip is built in IHP SG13G2 with OpenROAD-flow-scripts at 100 MHz, from the 
 
 ## Releases
 
-Release 1.2 puts clusters of spare cells into both levels' base layers and makes two changes on that base as a metal-only ECO: the training registers reset to 128 symbols (ECO 1), and every clock gate's test enable moves from `test_mode` to `scan_en`, so that scan observes the gates' enables (ECO 2). The RTL, model and case changes stand as patches in `eco/`, which make applies to a copy; the RTL, testbench and cases of the checkout are release 1.1's. The plan, its review and the ECO table are in the Interlocka-DFE specification (Spare cells, Release 1.2 ECO), the design review (rows 39 to 56) and the integration notes (Spare cells and metal-only ECOs).
+Release 1.3 mends the start of the equalizer in the engine, as two more metal-only changes on the release 1.2 base. At `FF_WORDS` = 1 the window's word offset is 0, so both taps hold the symbol's own word and the start cursor lies between them (ECO 3). The reverse engine starts its cursor on tap 2a, so that both engines start on packet sample 2p of each symbol, where the interface expects the main path (ECO 4). The RTL, model and case changes stand as the patches `eco/30-rtl-start.patch` and `eco/40-model-start.patch` after release 1.2's, and the ECO's method and spares are in the Interlocka-DFE specification (Metal-only ECOs). The new testbench case `start` holds a packet at `FF_WORDS` = 1 and two packets whose head training block is damaged, and release 1.2's RTL fails it. `model/check_start.py` shows the merged bits deciding the sent data on those channels. The clock report now gives the core skew with OCV and counts the hold buffers against the cell area without the spares.
+RELEASE_1_3_RUN
+
+Release 1.2 puts clusters of spare cells into both levels' base layers and makes two changes on that base as a metal-only ECO: the training registers reset to 128 symbols (ECO 1), and every clock gate's test enable moves from `test_mode` to `scan_en`, so that scan observes the gates' enables (ECO 2). The RTL, model and case changes stand as patches in `eco/`, which make applies to a copy; the RTL, testbench and cases of the checkout are release 1.1's. The plan, its review and the ECO table are in the Interlocka-DFE specification (Spare cells, Metal-only ECOs), the design review (rows 39 to 56) and the integration notes (Spare cells and metal-only ECOs).
 Release 1.2 is built and signed off at commit 437decd by one `RUN=release-1.2 make signoff` in a fresh clone with `build` a link to an empty folder (base engine-route-11 and top-route-14, ECO engine-eco-3 and top-eco-3). The run was stopped by hand once, during the metal fill of the top's base GDS, and started again in the same clone and folder at the same commit; the second invocation kept the stages whose inputs had not changed in content and ran the rest. It built the base of both levels, signed off that same base in the background (engine SIGNOFF PASS with 29 checks, top with 30), built both ECO stages on it (the top's in two tries, as below), and signed off the ECO'd layouts: the engine passed sign-off with 30 checks and the release bars with 31, the top with 31 and 32, with the frozen check judged at both (no cell added, removed, resized or moved; 60 and 65 nets rerouted). 31 of the run's 34 steps passed; the three others are the top's spare report on the base and on the ECO'd layout (open items below), and the step that waits for the base's background run, which failed on that same spare report alone. The base's netlists and DEF and every sign-off figure but the simulators' run time equal those of the first release run at cd41644 (engine-route-10, top-route-13, engine-eco-2 and top-eco-2), whose ECO sign-off had stopped on a fault of `scripts/signoff.sh` and was made at ab0c487 on its layouts. A checkout of 437decd rebuilds it with `make signoff`. The run record in `runs/README.rst` gives both runs, the hashes of the base that was signed off and built on, and the trials before them.
 
 Release 1.1 adds clock gating: 18 gates by register group in each engine, a gate on each engine's clock that stops it while it holds no packet, and 9 gates on the top's own groups and idle units (Interlocka-DFE specification, Clock gating). Function, cycles per symbol and latency are those of release 1.0, and the locked testbench passes unchanged.
