@@ -103,8 +103,15 @@ if {$spef ne ""} {
   estimate_parasitics -placement
 }
 
+# on-chip variation
+# Both SDCs derate every cell and net delay by these factors. The engine's view is written without them
+# (write_timing_model sets derates aside), so they are applied to its arcs here, and every clock pin is
+# checked against them below.
+set derate_early 0.95
+set derate_late 1.05
+
 # engine insertion from its view
-# the view carries the partition's own tree as min and max clock_tree_path arcs on its clk pin
+# the view carries the partition's own tree as min and max clock_tree_path arcs on its clk pin, nominal delays
 set internal_min 0.0
 set internal_max 0.0
 if {$level eq "interlocka"} {
@@ -123,11 +130,143 @@ if {$level eq "interlocka"} {
     }
     set internal_$kind $value
   }
-  puts [format "engine view %s: internal insertion %.3f to %.3f ns (Liberty clock_tree_path arcs)" \
+  puts [format "engine view %s: internal insertion %.3f to %.3f ns nominal (Liberty clock_tree_path arcs)" \
     [file tail $engine_view] $internal_min $internal_max]
   if {$internal_max <= 0.0} {
     fail "$engine_view gives no internal insertion; the view was written before the engine's clock tree"
   }
+}
+
+# clock tree nodes
+# A node is a tree cell's output pin, or the clock port's net, with its late and early arrival. Two sinks
+# share the path down to the deepest node above both, and its late-minus-early difference is the pessimism
+# that their skew gives back.
+# a pad's pad pin is inout and drives nothing here
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  foreach name {CLK A pad} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set node_parent [dict create]
+set node_arrival [dict create]
+set node_credit [dict create]
+proc clock_node {net} {
+  set first ""
+  set below ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      set node [$net getName]
+    } else {
+      set node [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    }
+    if {$first eq ""} {
+      set first $node
+    }
+    if {$below ne ""} {
+      dict set ::node_parent $below $node
+    }
+    if {[dict exists $::node_credit $node]} {
+      return $first
+    }
+    if {$driver eq "NULL"} {
+      # The port's pin reads no arrival, but its drive cell's delay is common to every sink. It is read at
+      # the net's loads, each of which sees its own share of the drive.
+      set credit inf
+      foreach iterm [$net getITerms] {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {[string is double -strict $late] && [string is double -strict $early] && $late - $early < $credit} {
+          set credit [expr {$late - $early}]
+          dict set ::node_arrival $node [list $late $early]
+        }
+      }
+      if {$credit eq "inf"} {
+        fail "no clock arrival on the loads of the clock port's net [$net getName]"
+      }
+      dict set ::node_credit $node $credit
+      return $first
+    }
+    set pin [sta::find_pin $node]
+    if {$pin eq "" || $pin eq "NULL"} {
+      fail "no timing pin $node in the clock tree"
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      fail "no clock arrival at tree pin $node ($late, $early)"
+    }
+    dict set ::node_arrival $node [list $late $early]
+    dict set ::node_credit $node [expr {$late - $early}]
+    set input [clock_input [$driver getInst]]
+    if {$input eq "NULL"} {
+      return $first
+    }
+    set below $node
+    set net [$input getNet]
+  }
+  fail "clock tree above [$net getName] deeper than 64 levels"
+}
+
+# Worst pair of sinks by the late arrival of one against the early arrival of the other, less the
+# pessimism at their common node. Nodes are taken deepest first, so each sees its subtrees' latest late and
+# earliest early arrivals. Returns the skew, both sinks and the common node.
+proc worst_pair {sinks} {
+  set entries [dict create]
+  foreach sink $sinks {
+    lassign [dict get $::sink_data $sink] node late early
+    dict lappend entries $node [list $late $sink $early $sink]
+  }
+  set worst [list -inf "" "" ""]
+  foreach node [concat $::node_order [list ""]] {
+    if {![dict exists $entries $node]} {
+      continue
+    }
+    set children [dict get $entries $node]
+    # trees that meet at no common node share nothing
+    set credit [expr {$node eq "" ? 0.0 : [dict get $::node_credit $node]}]
+    set latest [lindex $children 0]
+    set earliest [lindex $children 0]
+    for {set i 0} {$i < [llength $children]} {incr i} {
+      lassign [lindex $children $i] late late_sink
+      if {$late > [lindex $latest 0]} {
+        set latest [lindex $children $i]
+      }
+      if {[lindex $children $i 2] < [lindex $earliest 2]} {
+        set earliest [lindex $children $i]
+      }
+      for {set j 0} {$j < [llength $children]} {incr j} {
+        if {$i == $j} {
+          continue
+        }
+        set early [lindex $children $j 2]
+        set skew [expr {$late - $early - $credit}]
+        if {$skew > [lindex $worst 0]} {
+          set worst [list $skew $late_sink [lindex $children $j 3] $node]
+        }
+      }
+    }
+    if {$node ne ""} {
+      set parent [expr {[dict exists $::node_parent $node] ? [dict get $::node_parent $node] : ""}]
+      dict lappend entries $parent [list [lindex $latest 0] [lindex $latest 1] [lindex $earliest 2] [lindex $earliest 3]]
+    }
+  }
+  return $worst
 }
 
 # clock pins by group
@@ -139,10 +278,9 @@ if {$level eq "interlocka"} {
     }
   }
 }
-# registers clocked straight from the trunk's tap for their output budget (the status registers) are
-# reported as a group of their own and left out of the core skew
-# reported as a group of their own and left out of the core skew; a local buffer that the flow put beside
-# a register far from its clock driver counts as part of the register's own wire
+
+# Registers clocked from the tap or the trunk, directly or through one local buffer, form the group tap,
+# outside the core skew. A local buffer may be fed from the trunk net ahead of the tap.
 proc tap_clocked {instance} {
   set iterm [$instance findITerm CLK]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -154,8 +292,23 @@ proc tap_clocked {instance} {
       set net [[[$driver getInst] findITerm A] getNet]
     }
   }
-  # a local buffer may be fed from the trunk net ahead of the tap, level with the tap's driver
   return [expr {$net ne "NULL" && ([$net getName] eq "clk_tap" || [string match clk_trunk_* [$net getName]])}]
+}
+
+# Only these may be in the tap group: the status registers, which need the early clock for the status
+# ports' output budget, and the spare flops that post-CTS hangs on the trunk. Names are the netlist's.
+set status_registers [dict get {
+  dfe_engine {}
+  interlocka {u_pkt_ctrl.busy$_DFF_PN0_ u_pkt_ctrl.error$_DFFE_PN0P_}
+} $level]
+foreach name $status_registers {
+  if {[$block findInst $name] eq "NULL"} {
+    fail "status register $name is not in $database"
+  }
+}
+
+proc spare_flop {instance} {
+  return [expr {[regexp {^spare_\d+_\d+$} [$instance getName]] && [[$instance getMaster] getName] eq "sg13g2_sdfrbpq_1"}]
 }
 
 # registers behind a clock gate, found by following their clock net up through the tree's buffers
@@ -166,12 +319,7 @@ proc gated {instance} {
   }
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
+    set driver [driver_of $net]
     if {$driver eq "NULL"} {
       return 0
     }
@@ -188,9 +336,10 @@ proc gated {instance} {
   return 0
 }
 
-set group_clock {}
-set group_low {}
-set group_high {}
+set group_clock [dict create]
+set group_sinks [dict create]
+set sink_data [dict create]
+set tap_members {}
 set unclocked 0
 foreach pin $sinks {
   set name [get_full_name $pin]
@@ -208,21 +357,40 @@ foreach pin $sinks {
   if {[llength $clocks] > 1} {
     fail "$name is reached by several clocks ($clocks)"
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    fail "no clock arrival at $name ($arrival)"
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    fail "no clock arrival at $name ($late, $early)"
+  }
+  set node [clock_node [[sta::sta_to_db_pin $pin] getNet]]
+
+  # The SDC's derates must reach the whole tree, or the skew below misses OCV. The board drive into the
+  # clock port is left out, because its early and late delays differ by more than the derates.
+  set root $node
+  while {[dict exists $node_parent $root]} {
+    set root [dict get $node_parent $root]
+  }
+  lassign [dict get $node_arrival $root] root_late root_early
+  set late_delay [expr {($late - $root_late) * $derate_early}]
+  set early_delay [expr {($early - $root_early) * $derate_late}]
+  if {abs($late_delay - $early_delay) > 0.02 * $early_delay + 0.001} {
+    fail [format "clock delay from %s to %s is %.3f ns late against %.3f ns early, not derated by %.2f and %.2f" \
+      $root $name [expr {$late - $root_late}] [expr {$early - $root_early}] $derate_late $derate_early]
   }
 
-  set low $arrival
-  set high $arrival
+  set late_low $late
   if {[$master getName] eq "dfe_engine"} {
+    # The engine's sinks lie below its pin, past any node that the top shares with them, so its whole tree
+    # takes OCV. The earliest sink is taken early on the pin's early arrival, the latest late on its late one.
     set group $instance
-    set low [expr {$arrival + $internal_min}]
-    set high [expr {$arrival + $internal_max}]
+    set late_low [expr {$late + $derate_late * $internal_min}]
+    set late [expr {$late + $derate_late * $internal_max}]
+    set early [expr {$early + $derate_early * $internal_min}]
   } elseif {[$master isBlock]} {
     set group srams
   } elseif {[tap_clocked $db_instance]} {
     set group tap
+    lappend tap_members $db_instance
   } elseif {$clocks eq "clk" && [gated $db_instance]} {
     set group gated_flops
   } elseif {$clocks eq "clk"} {
@@ -230,10 +398,10 @@ foreach pin $sinks {
   } else {
     set group flops_$clocks
   }
+  dict set sink_data $name [list $node $late $early $late_low]
   dict set group_of $instance $group
   dict set group_clock $group $clocks
-  dict lappend group_low $group $low
-  dict lappend group_high $group $high
+  dict lappend group_sinks $group $name
 }
 puts "FIGURE unclocked_sinks $unclocked"
 
@@ -244,20 +412,74 @@ foreach group $expected {
   }
 }
 
-# hold buffers by the group they feed
-# a chain of hold cells is followed to its first other load
-set cell_area 0
-set hold_area {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[string match CORE* [$master getType]] && [$master getType] ne "CORE_SPACER"
-      && ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+# nodes deepest first
+set node_depth [dict create]
+foreach node [dict keys $node_credit] {
+  set depth 0
+  set above $node
+  while {[dict exists $node_parent $above]} {
+    set above [dict get $node_parent $above]
+    incr depth
+  }
+  dict set node_depth $node $depth
+}
+set node_order [lmap item [lsort -integer -decreasing -index 1 [lmap node [dict keys $node_depth] {list $node [dict get $node_depth $node]}]] {lindex $item 0}]
+
+# tap group members
+set tap_failures 0
+puts "tap group: [llength $tap_members] registers"
+foreach inst $tap_members {
+  set name [$inst getName]
+  if {$name in $status_registers} {
+    puts "  $name status register"
+  } elseif {[spare_flop $inst]} {
+    puts "  $name spare flop"
+  } else {
+    puts "FAIL tap group: $name is neither a status register nor a spare flop, so it is missing from the core skew"
+    incr tap_failures
   }
 }
+foreach name $status_registers {
+  if {$name ni [lmap inst $tap_members {$inst getName}]} {
+    puts "FAIL tap group: status register $name is not clocked from the tap"
+    incr tap_failures
+  }
+}
+puts "FIGURE tap_registers [llength $tap_members]"
+
+# hold buffers by the group they feed
+# a chain of hold cells is followed to its first other load
+# logic area, every standard cell but fill, decap and the spare clusters
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set spare_area 0.0
+set spare_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"
+      || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[regexp {^spare_\d+_(tie)?\d+$} [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {$cell_area <= 0} {
+  fail "$database has no standard cells"
+}
+puts [format "logic area %.0f um2 (standard cells less fill, decap and %d spare cells of %.0f um2)" \
+  $cell_area $spare_cells $spare_area]
+puts [format "FIGURE logic_area_um2 %.0f" $cell_area]
+puts [format "FIGURE spare_area_um2 %.0f" $spare_area]
+
+set hold_area {}
 foreach inst $hold_cells {
   set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set group logic
   set current $inst
   for {set step 0} {$step < 100} {incr step} {
@@ -279,58 +501,82 @@ foreach inst $hold_cells {
   }
   dict set hold_area $group [expr {([dict exists $hold_area $group] ? [dict get $hold_area $group] : 0.0) + $area}]
 }
-if {$cell_area <= 0} {
-  fail "$database has no standard cells"
-}
 
 # insertion and skew
+# min and max of the late arrivals, earliest early arrival, worst pair with OCV
 set limit_insertion 3.5
 set limit_skew 0.6
 set limit_hold_pct 10.0
-set failures 0
-puts [format "%-14s %-8s %6s %9s %9s %8s %9s" group clock pins min_ns max_ns skew_ns hold_pct]
-set core_low {}
-set core_high {}
+set failures $tap_failures
+puts [format "%-14s %-8s %6s %9s %9s %9s %9s %9s %9s" group clock pins early_ns min_ns max_ns spread_ns ocv_ns hold_pct]
+set core_sinks {}
 set hold_total 0.0
 foreach group [concat [dict keys $group_clock] logic] {
   set hold [expr {[dict exists $hold_area $group] ? [dict get $hold_area $group] : 0.0}]
   set hold_total [expr {$hold_total + $hold}]
   set hold_pct [expr {100.0 * $hold / $cell_area}]
   if {$group eq "logic"} {
-    puts [format "%-14s %-8s %6s %9s %9s %8s %9.2f" logic - - - - - $hold_pct]
+    puts [format "%-14s %-8s %6s %9s %9s %9s %9s %9s %9.2f" logic - - - - - - - $hold_pct]
     puts [format "FIGURE hold_buffer_logic_pct %.2f" $hold_pct]
     continue
   }
   set clock [dict get $group_clock $group]
-  set low [tcl::mathfunc::min {*}[dict get $group_low $group]]
-  set high [tcl::mathfunc::max {*}[dict get $group_high $group]]
-  puts [format "%-14s %-8s %6d %9.3f %9.3f %8.3f %9.2f" $group $clock [llength [dict get $group_low $group]] \
-    $low $high [expr {$high - $low}] $hold_pct]
+  set members [dict get $group_sinks $group]
+  set data [lmap sink $members {dict get $sink_data $sink}]
+  set high [tcl::mathfunc::max {*}[lmap item $data {lindex $item 1}]]
+  set early [tcl::mathfunc::min {*}[lmap item $data {lindex $item 2}]]
+  set low [tcl::mathfunc::min {*}[lmap item $data {lindex $item 3}]]
+  # an engine is one sink here, and its own pairs are judged in the engine's run, with its own common paths
+  set ocv [lindex [worst_pair $members] 0]
+  set ocv_text -
+  if {$ocv ne "-inf"} {
+    set ocv_text [format %.3f $ocv]
+  }
+  puts [format "%-14s %-8s %6d %9.3f %9.3f %9.3f %9.3f %9s %9.2f" $group $clock [llength $members] \
+    $early $low $high [expr {$high - $low}] $ocv_text $hold_pct]
   puts [format "FIGURE insertion_%s_ns %.3f" $group $high]
   puts [format "FIGURE skew_%s_ns %.3f" $group [expr {$high - $low}]]
+  if {$ocv ne "-inf"} {
+    puts [format "FIGURE skew_ocv_%s_ns %.3f" $group $ocv]
+  }
   puts [format "FIGURE hold_buffer_%s_pct %.2f" $group $hold_pct]
   if {$high > $limit_insertion} {
     puts [format "FAIL insertion %s: %.3f ns over %.1f ns" $group $high $limit_insertion]
     incr failures
   }
   if {$clock eq "clk" && $group ne "tap"} {
-    lappend core_low $low
-    lappend core_high $high
+    lappend core_sinks {*}$members
   }
 }
 
-set core_skew [expr {[tcl::mathfunc::max {*}$core_high] - [tcl::mathfunc::min {*}$core_low]}]
-puts [format "FIGURE core_skew_ns %.3f" $core_skew]
+# core skew
+# The spread compares with the 0.4 ns planned between sinks, and the skew with OCV with the 0.6 ns limit.
+set core_data [lmap sink $core_sinks {dict get $sink_data $sink}]
+set core_spread [expr {[tcl::mathfunc::max {*}[lmap item $core_data {lindex $item 1}]]
+  - [tcl::mathfunc::min {*}[lmap item $core_data {lindex $item 3}]]}]
+lassign [worst_pair $core_sinks] core_skew late_sink early_sink common
+if {$core_skew eq "-inf"} {
+  fail "no pair of core clock sinks"
+}
+puts [format "core skew with OCV: late %.3f ns at %s against early %.3f ns at %s" \
+  [lindex [dict get $sink_data $late_sink] 1] $late_sink [lindex [dict get $sink_data $early_sink] 2] $early_sink]
+puts [format "  common node %s, %.3f ns of pessimism removed" [expr {$common eq "" ? "none" : $common}] \
+  [expr {$common eq "" ? 0.0 : [dict get $node_credit $common]}]]
+puts [format "core spread %.3f ns without OCV, skew %.3f ns with OCV" $core_spread $core_skew]
+puts [format "FIGURE core_skew_ns %.3f" $core_spread]
+puts [format "FIGURE core_skew_ocv_ns %.3f" $core_skew]
 if {$core_skew > $limit_skew} {
-  puts [format "FAIL core skew: %.3f ns over %.1f ns" $core_skew $limit_skew]
+  puts [format "FAIL core skew with OCV: %.3f ns over %.1f ns" $core_skew $limit_skew]
   incr failures
 }
 
 set hold_pct [expr {100.0 * $hold_total / $cell_area}]
+set hold_pct_spares [expr {100.0 * $hold_total / ($cell_area + $spare_area)}]
 puts [format "FIGURE hold_buffers %d" [llength $hold_cells]]
 puts [format "FIGURE hold_buffer_pct %.2f" $hold_pct]
+puts [format "FIGURE hold_buffer_pct_with_spares %.2f" $hold_pct_spares]
 if {$hold_pct >= $limit_hold_pct} {
-  puts [format "FAIL hold buffers: %.2f%% of cell area, limit %.0f%%" $hold_pct $limit_hold_pct]
+  puts [format "FAIL hold buffers: %.2f%% of logic area, limit %.0f%%" $hold_pct $limit_hold_pct]
   incr failures
 }
 
