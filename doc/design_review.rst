@@ -289,7 +289,7 @@ Rows 39 to 56 come from a review of the release 1.2 plan for spare cells and its
    * - 55
      - Spares must stay out of the project's own counts of hold buffers, clock sinks and chains.
      - minor
-     - Every spare is named ``spare_*``. The hold buffer figure counts the repair's ``hold*`` cells only, and the chain trace starts at the scan inputs, which reach no spare.
+     - Every spare is named ``spare_*``. The hold buffer figure counts the repair's ``hold*`` cells only, against the logic area without the spares, and the chain trace starts at the scan inputs, which reach no spare.
      - ``scripts/clock_report.tcl`` and ``scripts/check_floorplan.tcl`` on the base
    * - 56
      - The distance rule does not say what is measured or at which stage.

@@ -310,7 +310,7 @@ From release 1.2 both levels carry clusters of spare cells in their base layers 
 Each cluster holds four ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an ``sg13g2_mux2_1``, an ``sg13g2_buf_4``, an ``sg13g2_dlygate4sd3_1``, an ``sg13g2_sdfrbpq_1``, four ``sg13g2_tielo`` and one ``sg13g2_tiehi``, named ``spare_N_K`` and ``spare_N_tieK``.
 Every spare input is tied low. The spare flops hang on leaf nets of the built clock tree, or, in the top's clusters beside the clock trunk, on the trunk buffer beside them; they are held in reset, and they lie in no scan chain.
 
-.. list-table:: Spares left after the release 1.2 ECO
+.. list-table:: Spares after the release 1.3 ECOs
    :header-rows: 1
 
    * - Level
@@ -318,18 +318,18 @@ Every spare input is tied low. The spare flops hang on leaf nets of the built cl
      - Spare cells
      - Used by the ECO
      - Worst distance from a logic cell to a full cluster, on the base
-   * - ``dfe_engine`` (engine-route-11, engine-eco-3)
+   * - ``dfe_engine`` (engine-route-13, engine-eco-4)
      - 62
      - 868
-     - none
+     - 2 ``sg13g2_nor2_1``, 2 ``sg13g2_inv_2``, 1 ``sg13g2_a21oi_1``, 1 ``sg13g2_buf_4`` (ECO 3), 1 ``sg13g2_mux2_1`` and 1 ``sg13g2_nand2_1`` (ECO 4), from clusters 16, 12 and 35
      - 124.9 um, limit 150 um
-   * - ``interlocka`` (top-route-14, top-eco-3)
+   * - ``interlocka`` (top-route-16, top-eco-5)
      - 49
      - 686
      - 16 ``sg13g2_inv_2`` (ECO 1), 1 ``sg13g2_buf_4`` (ECO 2)
      - 355.6 um at a hold buffer beside an engine pin, limit 300 um (not met)
 
-.. list-table:: ECOs of release 1.2
+.. list-table:: ECOs of releases 1.2 and 1.3
    :header-rows: 1
 
    * - No.
@@ -348,8 +348,20 @@ Every spare input is tied low. The spare flops hang on leaf nets of the built cl
      - Every gate's ``SCE`` was on ``test_mode``, so scan observed no gate enable (Interlocka-DFE design review, row 31).
      - every clock gate's ``SCE`` from ``test_mode`` to ``scan_en``: 18 in the engine, by two ``test_mode`` buffers moved whole and four single pins; 12 in the top, including a clone of ``u_combiner.u_gate``, by one buffer moved whole and eleven single pins
      - none in the engine; one spare ``sg13g2_buf_4`` in the top, for a gate with no ``scan_en`` net with room within 150 um
-     - engine 60 rerouted; top 65 rerouted for both ECOs
+     - engine 87 rerouted for ECOs 2 to 4 (60 for ECO 2 alone in release 1.2); top 65 rerouted for ECOs 1 and 2 in release 1.2 (top-eco-5 not judged yet)
      - ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4`` at each level, nine masks
+   * - 3
+     - At ``FF_WORDS`` = 1 both taps read the next symbol's word and the start cursor lay outside them, so the filter never saw the symbol that it decided.
+     - the window's word offset is 0 at ``FF_WORDS`` = 1: the three loads of ``W[0] ^ W[1]`` that lead only to the fetch address, the fetch request and the start cursor take that term AND ``W[4:1] != 0``
+     - in the engine, 2 spare ``sg13g2_nor2_1``, 1 ``sg13g2_inv_2``, 1 ``sg13g2_a21oi_1``, and 1 ``sg13g2_buf_4`` for two loads of ``ff_words_q[3]``
+     - with ECO 2, above
+     - with ECO 2, above
+   * - 4
+     - The reverse engine started its cursor half a symbol after the forward engine, so on a channel that suits one direction the other could not carry the packet.
+     - the reverse engine starts its cursor on tap ``2a``: the start cursor's compare reads ``init_count[0] ^ reverse_q`` through a spare copy of its NAND gate
+     - in the engine, 1 spare ``sg13g2_inv_2``, 1 ``sg13g2_mux2_1``, 1 ``sg13g2_nand2_1``
+     - with ECO 2, above
+     - with ECO 2, above
 
 The nets are those that sign-off's frozen check counts as rerouted, which include untouched neighbours that the detailed router moved.
 The masks are the layers whose shapes differ between the base and the ECO'd GDS (``scripts/gds_compare.py``). No cell, no supply net and no layer above ``Metal5`` changed; the chip's own Activ and GatPoly fill is the base's, carried over unchanged.
@@ -357,3 +369,4 @@ The engine is changed once and placed twice, so both instances carry its ECO.
 
 After ECO 1 a scan unload shows the complement of the register's value at bit 7 of ``train_head``, ``train_tail``, ``rec_train_head`` and ``rec_train_tail``, and the value itself at bit 5, the reverse of release 1.1. Pattern sets written for release 1.1 must be regenerated.
 After ECO 2 the gates follow their enables in capture, so capture cycles clock only the groups whose enables the loaded state asserts.
+ECOs 3 and 4 change no register and no chain, but the capture values through their gates change, so pattern sets must be generated from the release 1.3 netlists.

@@ -493,6 +493,13 @@ IHP's fanout limit of 8 also binds clock buffers, so leaf clusters have at most 
 
 The OCV share follows from the 1.8 ns below the tap derated by 5% early and late, 1.8 x 0.1 = 0.18 ns.
 
+Skew is measured as the late arrival of the latest sink against the early arrival of the earliest, less the late-minus-early difference at the deepest tree node that the two share (``scripts/clock_report.tcl``).
+An engine counts with its own tree from its view, derated 5% late at its latest sink and 5% early at its earliest.
+The engines' clock pins are fed from the trunk ahead of the tap, so a pair of an engine sink and a top register shares only the pad and the first trunk buffer, and the OCV on the rest of the trunk and on the engine's own tree is not given back.
+The budget's split into 0.2 ns of OCV below a common tap and 0.4 ns of spread therefore does not hold for the engines' sinks.
+At slow the core skew with OCV reads 0.718 ns in top-eco-5 (0.713 ns on its base, top-route-16), over the limit of 0.6 ns, between the latest sink of ``u_eng_rev`` (2.862 ns late) and ``u_soft_buffer.fwd_we_q`` (2.037 ns early), with 0.108 ns given back at ``clk_trunk_buffer_0``, and the late arrivals alone spread over 0.554 ns (0.549 ns on the base).
+The limit is not met.
+
 Sample clock
 ~~~~~~~~~~~~
 
@@ -864,7 +871,7 @@ Without it, top-route-12 had its first trunk buffer 996.6 um and the repeater ``
      - 686, 6.53% of 10,513
      - 355.6 um, not met
 
-The figures are those of engine-route-11 and top-route-14, read by ``scripts/spare_report.tcl`` on the final databases; engine-route-10 and top-route-13 read the same.
+The figures are those of engine-route-13 and top-route-16, read by ``scripts/spare_report.tcl`` on the final databases; engine-route-10 and -11 and top-route-13 and -14 read the same.
 The top misses its limit on a cell that the flow adds after both passes: ``hold5065``, a hold buffer that the repair after the tree puts beside an engine pin in the gap west of the forward engine.
 In top-route-12, with the first pass alone, the clock trunk's first buffer lay 996.6 um and a repeater on a scan input 466.3 um from the nearest cluster; the second pass covers both.
 Moving the repair's new cells toward their drivers, to within 250 um of a cluster, failed legalization at global route in the packet buffer channel (base trial 6 in the run record).
@@ -920,7 +927,7 @@ It adds, removes, moves and resizes no base-layer cell, fill included.
      - at ``FF_WORDS`` = 1 the window's word offset ``a`` is 0
      - ``dfe_engine`` (``sample_fetch``, ``eng_ctrl``)
      - the 3 loads of ``W[0] ^ W[1]`` (nets ``_17307_`` and ``net8139``) that lead only to the fetch address, the fetch request and the start cursor move to that term AND ``W[4:1] != 0``
-     - 2 NOR gates, 1 inverter, 1 ``sg13g2_a21oi_1``
+     - 2 NOR gates, 1 inverter, 1 ``sg13g2_a21oi_1``, and 1 ``sg13g2_buf_4`` that takes two loads of ``ff_words_q[3]``, which was at the fanout limit
    * - 4
      - the reverse engine starts its cursor on tap ``2a``
      - ``dfe_engine`` (``eng_ctrl``)
@@ -946,6 +953,7 @@ ECOs 3 and 4 follow the RTL's change, which only the registers of the fetch addr
 The ECO script finds the loads in the fan-out cone of ``ff_words_q[0]`` (or ``init_count[0]``) whose own cones lead only to those registers, on nets whose cones also lead elsewhere, and evaluates each such net over the 32 values of ``W``.
 A net whose value at ``W`` = 1 must change is 1 there, and the script checks that its new value is its old value AND ``W[4:1] != 0`` at every ``W`` before it moves the loads.
 For ECO 4 the one load in ``init_count[0]``'s cone that leads to the start coefficient moves to a spare copy of its gate, whose ``init_count[0]`` input takes ``init_count[0] ^ reverse_q`` from a spare inverter and multiplexer.
+A spare input goes on the net itself where that net drives fewer than 8 pins, else on a net of its buffer tree near the spare with room, else on a spare ``sg13g2_buf_4`` that takes two of the net's loads.
 The configuration registers are static during a packet, so the new gates sit on paths that change only between packets.
 Sign-off's equivalence check proves the ECO'd netlist against the patched RTL synthesized with the base's settings.
 The engine is changed once and placed twice, so both instances take its ECO'd layout, and the top's ECO reads the ECO'd engine views.

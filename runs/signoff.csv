@@ -20,13 +20,13 @@ dfe_engine_eco,core_area_um2,1.179e+06
 dfe_engine_eco,die_area_um2,1.22859e+06
 dfe_engine_eco,excepted_endpoints,0
 dfe_engine_eco,exceptions,3
-dfe_engine_eco,hold_slack_ns,0.109035
+dfe_engine_eco,hold_slack_ns,0.109962
 dfe_engine_eco,period_ns,10
-dfe_engine_eco,power_mw,13.3719
+dfe_engine_eco,power_mw,13.3722
 dfe_engine_eco,setup_slack_ns,0.73207
-dfe_engine_eco,synth_cells,39271
+dfe_engine_eco,synth_cells,39282
 dfe_engine_eco,timed_endpoints,12643
-dfe_engine_eco,wire_length_um,1.36913e+06
+dfe_engine_eco,wire_length_um,1.37033e+06
 interlocka,bench_cycles_per_symbol,270
 interlocka,bench_latency_us,2744.8
 interlocka,cell_area_um2,195494
