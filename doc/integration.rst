@@ -348,7 +348,7 @@ Every spare input is tied low. The spare flops hang on leaf nets of the built cl
      - Every gate's ``SCE`` was on ``test_mode``, so scan observed no gate enable (Interlocka-DFE design review, row 31).
      - every clock gate's ``SCE`` from ``test_mode`` to ``scan_en``: 18 in the engine, by two ``test_mode`` buffers moved whole and four single pins; 12 in the top, including a clone of ``u_combiner.u_gate``, by one buffer moved whole and eleven single pins
      - none in the engine; one spare ``sg13g2_buf_4`` in the top, for a gate with no ``scan_en`` net with room within 150 um
-     - engine 87 rerouted for ECOs 2 to 4 (60 for ECO 2 alone in release 1.2); top 65 rerouted for ECOs 1 and 2 in release 1.2 (top-eco-5 not judged yet)
+     - engine 87 rerouted for ECOs 2 to 4 (60 for ECO 2 alone in release 1.2); top 65 rerouted for ECOs 1 and 2
      - ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4`` at each level, nine masks
    * - 3
      - At ``FF_WORDS`` = 1 both taps read the next symbol's word and the start cursor lay outside them, so the filter never saw the symbol that it decided.

@@ -54,7 +54,7 @@ interlocka_eco,hold_slack_ns,0.078067
 interlocka_eco,max_delays_ns,10
 interlocka_eco,multicycles,6
 interlocka_eco,period_ns,10
-interlocka_eco,power_mw,41.3678
+interlocka_eco,power_mw,41.3701
 interlocka_eco,setup_slack_ns,0.803853
 interlocka_eco,synth_cells,6019
 interlocka_eco,timed_endpoints,7516
