@@ -9,7 +9,7 @@ The chip is built in IHP SG13G2 with OpenROAD-flow-scripts at 100 MHz, from the 
 ## Releases
 
 Release 1.3 mends the start of the equalizer in the engine, as two more metal-only changes on the release 1.2 base. At `FF_WORDS` = 1 the window's word offset is 0, so both taps hold the symbol's own word and the start cursor lies between them (ECO 3). The reverse engine starts its cursor on tap 2a, so that both engines start on packet sample 2p of each symbol, where the interface expects the main path (ECO 4). The RTL, model and case changes stand as the patches `eco/30-rtl-start.patch` and `eco/40-model-start.patch` after release 1.2's, and the ECO's method and spares are in the Interlocka-DFE specification (Metal-only ECOs). The new testbench case `start` holds a packet at `FF_WORDS` = 1 and two packets whose head training block is damaged, and release 1.2's RTL fails it. `model/check_start.py`, added by the patch, shows the merged bits deciding the sent data on those channels. The clock report now gives the core skew with OCV and counts the hold buffers against the cell area without the spares.
-Release 1.3's layouts are built and signed off at both levels, but the top's release bars and the own checks that read the top's sign-off did not finish. A new machine started with an empty build folder, so the base was built again from inputs equal in content to 437decd's (engine-route-13, top-route-16), and every figure of it that was read equals release 1.2's base. The ECO stages ran at e836dc9 (engine-eco-4, top-eco-5). The ECO'd engine passed sign-off with 30 checks and the release bars with 31, with equivalence to the patched RTL and the frozen check (no cell added, removed, resized or moved, 87 nets rerouted). The ECO'd top passed sign-off with 31 checks, with equivalence to the patched RTL and the frozen check (no cell changed, 65 nets rerouted). Its release bars and the own checks that read its sign-off outputs (idle power, flat timing, scan shift, the four-state check on netlists, scan capture, the GDS comparisons, board timing, pin list and hand-off) were still running or not yet started when the session had to land, and have no result. The clock report and the spare reports were run on the ECO'd layouts. The run record gives the steps, and `make signoff` at this commit runs them all.
+Release 1.3's layouts are built and signed off at both levels, but the top's release bars and the own checks that read the top's sign-off did not finish. A new machine started with an empty build folder, so the base was built again from inputs equal in content to 437decd's (engine-route-13, top-route-16), and every figure of it that was read equals release 1.2's base. The ECO stages ran at e836dc9 (engine-eco-4, top-eco-5). The ECO'd engine passed sign-off with 30 checks and the release bars with 31, with equivalence to the patched RTL and the frozen check (no cell added, removed, resized or moved, 87 nets rerouted). The ECO'd top passed sign-off with 31 checks, with equivalence to the patched RTL and the frozen check (no cell changed, 65 nets rerouted). Idle power, flat timing, scan shift and the four-state check on RTL then passed on the ECO'd layouts, and the clock reports failed on the two listed misses. The top's release bars and the remaining own checks (the four-state check on netlists, scan capture, the GDS comparisons, board timing, pin list and hand-off) were still running or not yet started when the session had to land, and have no result. The clock report and the spare reports were run on the ECO'd layouts. The run record gives the steps, and `make signoff` at this commit runs them all.
 
 Release 1.2 puts clusters of spare cells into both levels' base layers and makes two changes on that base as a metal-only ECO: the training registers reset to 128 symbols (ECO 1), and every clock gate's test enable moves from `test_mode` to `scan_en`, so that scan observes the gates' enables (ECO 2). The RTL, model and case changes stand as patches in `eco/`, which make applies to a copy; the RTL, testbench and cases of the checkout are release 1.1's. The plan, its review and the ECO table are in the Interlocka-DFE specification (Spare cells, Metal-only ECOs), the design review (rows 39 to 56) and the integration notes (Spare cells and metal-only ECOs).
 Release 1.2 is built and signed off at commit 437decd by one `RUN=release-1.2 make signoff` in a fresh clone with `build` a link to an empty folder (base engine-route-11 and top-route-14, ECO engine-eco-3 and top-eco-3). The run was stopped by hand once, during the metal fill of the top's base GDS, and started again in the same clone and folder at the same commit; the second invocation kept the stages whose inputs had not changed in content and ran the rest. It built the base of both levels, signed off that same base in the background (engine SIGNOFF PASS with 29 checks, top with 30), built both ECO stages on it (the top's in two tries, as below), and signed off the ECO'd layouts: the engine passed sign-off with 30 checks and the release bars with 31, the top with 31 and 32, with the frozen check judged at both (no cell added, removed, resized or moved; 60 and 65 nets rerouted). 31 of the run's 34 steps passed; the three others are the top's spare report on the base and on the ECO'd layout (open items below), and the step that waits for the base's background run, which failed on that same spare report alone. The base's netlists and DEF and every sign-off figure but the simulators' run time equal those of the first release run at cd41644 (engine-route-10, top-route-13, engine-eco-2 and top-eco-2), whose ECO sign-off had stopped on a fault of `scripts/signoff.sh` and was made at ab0c487 on its layouts. A checkout of 437decd rebuilds it with `make signoff`. The run record in `runs/README.rst` gives both runs, the hashes of the base that was signed off and built on, and the trials before them.
@@ -28,7 +28,7 @@ Release 1.3's figures come from the sign-off of engine-eco-4 and top-eco-5 and f
 |---|---|---|---|---|---|---|---|
 | chip power on the workload, typical | at most 56.0 mW (release 1.1 goal) | 41.37 mW, within the release 1.2 goal of 43.0 mW | 41.37 mW, within the release 1.2 goal of 43.0 mW | 41.37 mW | 42.17 mW | 75.3 mW | sign-off power and goal |
 | engine power on the workload, typical | at most 21.5 mW (release 1.1 goal) | 13.37 mW, within the release 1.2 goal of 14.3 mW | 13.37 mW, within the release 1.2 goal of 14.3 mW | 13.37 mW | 13.98 mW | 28.7 mW | sign-off power and goal |
-| chip power over the idle window, 10 to 100 us of the workload | none set | not run | 10.65 mW, engine 0.007 mW | 10.65 mW, engine 0.007 mW | 10.31 mW, engine 0.007 mW | 61.3 mW, engine 23.0 mW | `signoff/*_idle.toml`, `scripts/idle_power.py` |
+| chip power over the idle window, 10 to 100 us of the workload | none set | 10.65 mW, engine 0.007 mW | 10.65 mW, engine 0.007 mW | 10.65 mW, engine 0.007 mW | 10.31 mW, engine 0.007 mW | 61.3 mW, engine 23.0 mW | `signoff/*_idle.toml`, `scripts/idle_power.py` |
 | cycles per symbol, 64-symbol workload, at the ports | at most 560 | 270 | 270 | 270 | 270 | 270 | sign-off bench and goal |
 | latency, 1,024 symbols, last byte to first output byte | at most 5,800 us | 2,741 us (patched cases) | 2,741 us (patched cases) | 2,744.8 us | 2,744.8 us | 2,744.8 us | sign-off bench and goal |
 | decision loop | at most 6 cycles | RTL of release 1.1 (CI) | RTL of release 1.1 (CI) | RTL of release 1.1 (CI) | 5 cycles in both engines | 5 cycles | `scripts/decision_loop.sh` (CI) |
@@ -41,14 +41,14 @@ Release 1.3's figures come from the sign-off of engine-eco-4 and top-eco-5 and f
 | worst clock gate enable, setup and hold | no violation | engine +4.535 / +1.279 ns slow; top +4.987 / +1.041 ns slow, +7.653 / +0.400 ns fast | engine +4.559 / +1.279 ns slow, +7.606 / +0.499 ns fast; top +4.987 / +1.041 ns slow, +7.653 / +0.400 ns fast | engine +4.541 / +1.280 ns slow, +7.599 / +0.499 ns fast; top +5.017 / +1.005 ns slow, +7.666 / +0.385 ns fast | engine +4.508 / +1.159 ns slow, +7.568 / +0.463 ns fast; top +5.098 / +1.124 ns slow, +7.694 / +0.367 ns fast | no gate | `scripts/clock_report.tcl` at slow and fast; sign-off slack covers both modes |
 | slew, capacitance and fanout | no violation | none at either level | none at either level | none at either level | none at either level | none | sign-off electrical |
 | DRC (with density at the top), LVS | no violation | clean at both levels | clean at both levels | clean at both levels | clean at both levels | clean | sign-off drc and lvs |
-| flat timing, both levels' netlists and SPEF | setup 0, hold at least +0.020 ns | not run | setup +0.732 ns; hold +0.343 ns slow and +0.078 ns fast (func), +0.122 ns fast (shift); paths out of the engines +0.351 ns at fast | setup +0.732 ns; hold +0.328 ns slow and +0.081 ns fast (func), +0.123 ns fast (shift); paths out of the engines +0.347 ns at fast | setup +0.394 ns; hold +0.358 ns slow and +0.069 ns fast in both modes; paths out of the engines +0.279 ns at fast | setup +0.806 ns, hold +0.002 ns at fast | `scripts/flat_timing.tcl` |
+| flat timing, both levels' netlists and SPEF | setup 0, hold at least +0.020 ns | setup +0.732 ns; hold +0.343 ns slow and +0.078 ns fast (func), +0.122 ns fast (shift); paths out of the engines +0.351 ns at fast | setup +0.732 ns; hold +0.343 ns slow and +0.078 ns fast (func), +0.122 ns fast (shift); paths out of the engines +0.351 ns at fast | setup +0.732 ns; hold +0.328 ns slow and +0.081 ns fast (func), +0.123 ns fast (shift); paths out of the engines +0.347 ns at fast | setup +0.394 ns; hold +0.358 ns slow and +0.069 ns fast in both modes; paths out of the engines +0.279 ns at fast | setup +0.806 ns, hold +0.002 ns at fast | `scripts/flat_timing.tcl` |
 | clock insertion, pad to any flop or SRAM clock pin, slow | at most 3.5 ns | top 2.862 ns (engine arcs derated 5%), engine alone 1.735 ns | top 2.788 ns, engine alone 1.735 ns | top 2.788 ns, engine alone 1.735 ns | top 2.963 ns, engine alone 1.738 ns | 2.887 ns, 1.714 ns | `scripts/clock_report.tcl` |
 | core skew with OCV, every `clk` sink including SRAMs and both engines, slow | at most 0.6 ns | top 0.718 ns, not met (0.348 ns at fast); engine 0.377 ns; late-only spread 0.554 ns | not measured with OCV (late-only spread 0.480 ns, the engines' arcs without derates) | top 0.713 ns, not met (0.345 ns at fast); engine 0.378 ns (top-route-16, engine-route-13) | not measured with OCV (late-only spread 0.577 ns) | not measured with OCV (late-only spread 0.545 ns, 0.181 ns) | `scripts/clock_report.tcl` |
 | hold buffers, share of the logic area without spares | under 10% | top 10.39%, not met; engine 1.92% | top 10.39%, engine 1.92% (read as 9.80% and 1.86% with the spares) | top 10.39%, not met; engine 1.92% (top-route-16, engine-route-13) | top 9.15%, engine 1.86% (no spares) | 8.11%, 0.45% | the same |
 | `smp_clk` insertion from the pin, slow | at most 1.5 ns | 1.384 ns | 1.384 ns | 1.384 ns | 1.402 ns | 1.391 ns | the same |
 | static IR drop | top 2%, engine 1% | pass | pass | pass | pass | pass | sign-off ir |
-| scan shift through every chain | every chain | not run | top 1,432 in each of 4 chains (two inverted at the ECO's bits), engine 1,132 and 1,132 | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | 1,432, 1,431, 1,431, 1,431; 1,132, 1,131 | `scripts/scan_shift/run.sh` |
-| no unknown control output after reset (Icarus) | none | not run | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges | `scripts/xcheck/run.sh` on RTL and netlists |
+| scan shift through every chain | every chain | top 1,432 in each of 4 chains (two inverted at the ECO's bits), engine 1,132 and 1,132 | top 1,432 in each of 4 chains (two inverted at the ECO's bits), engine 1,132 and 1,132 | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | 1,432, 1,431, 1,431, 1,431; 1,132, 1,131 | `scripts/scan_shift/run.sh` |
+| no unknown control output after reset (Icarus) | none | none in 14,332 edges on RTL; routed netlists not finished | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges | `scripts/xcheck/run.sh` on RTL and netlists |
 | gating changes no output byte or cycle | none | RTL of release 1.1 (CI) | RTL of release 1.1 (CI) | RTL of release 1.1 (CI) | none in the workload, configuration and reset cases | no gate | `scripts/clock_gate_check.sh` (CI) |
 | testbench on RTL and netlists, both levels | every run passes | pass (patched bench and cases, 12 runs with the case `start`) | pass (patched bench and cases) | pass | pass | pass | sign-off bench and gatesim |
 | mutants, top | 85% of 30 and 70% of 20 | 27 of 30, 20 of 20 (patched RTL) | 27 of 30, 20 of 20 (patched RTL) | RTL of release 1.1 (CI) | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
