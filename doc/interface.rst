@@ -439,6 +439,7 @@ Status lines
 
 Both are registered on ``clk``.
 Each line follows the event that changes it within one ``smp_clk`` cycle plus eight ``clk`` cycles of the ``smp_clk`` edge that takes the byte, and within four ``clk`` cycles of the ``out_clk`` edge that transfers the last output byte.
+Where ``busy`` falls at the last output transfer just after a sample packet has ended at the sample port, it falls within the later of the two bounds.
 So ``busy`` can fall for a few cycles where the last output byte is transferred just before the first byte of a new packet has crossed into the core domain.
 
 Resets
@@ -464,7 +465,7 @@ The sample domain therefore never leaves reset before the core domain.
 
 ``rst_n`` may also be asserted while ``smp_clk`` is stopped, for the same minimum time. The sample domain then leaves reset at the second rising edge of ``smp_clk`` after the core domain.
 While the core domain is in reset the sample domain is in reset too, so the sample port accepts nothing.
-While only the sample domain is in reset (``smp_clk`` stopped or not yet through its synchronizer) the core is idle, holds its registers at their reset values and accepts nothing.
+While only the sample domain is in reset (``smp_clk`` stopped or not yet through its synchronizer) the core is idle, holds its registers other than the ``out_clk`` divider at their reset values and accepts nothing.
 A reset in mid-packet loses every packet in the chip, restores the default configuration and clears the status lines.
 With ``clk`` stopped, neither domain leaves reset whatever ``smp_clk`` does.
 
