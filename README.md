@@ -9,10 +9,10 @@ The chip is built in IHP SG13G2 with OpenROAD-flow-scripts at 100 MHz, from the 
 ## Releases
 
 Release 1.3 mends the start of the equalizer in the engine, as two more metal-only changes on the release 1.2 base. At `FF_WORDS` = 1 the window's word offset is 0, so both taps hold the symbol's own word and the start cursor lies between them (ECO 3). The reverse engine starts its cursor on tap 2a, so that both engines start on packet sample 2p of each symbol, where the interface expects the main path (ECO 4). The RTL, model and case changes stand as the patches `eco/30-rtl-start.patch` and `eco/40-model-start.patch` after release 1.2's, and the ECO's method and spares are in the Interlocka-DFE specification (Metal-only ECOs). The new testbench case `start` holds a packet at `FF_WORDS` = 1 and two packets whose head training block is damaged, and release 1.2's RTL fails it. `model/check_start.py`, added by the patch, shows the merged bits deciding the sent data on those channels. The clock report now gives the core skew with OCV and counts the hold buffers against the cell area without the spares.
-Release 1.3's layouts are built and signed off at both levels, but the top's release bars and the own checks that read the top's sign-off did not finish. A new machine started with an empty build folder, so the base was built again from inputs equal in content to 437decd's (engine-route-13, top-route-16), and every figure of it that was read equals release 1.2's base. The ECO stages ran at e836dc9 (engine-eco-4, top-eco-5). The ECO'd engine passed sign-off with 30 checks and the release bars with 31, with equivalence to the patched RTL and the frozen check (no cell added, removed, resized or moved, 87 nets rerouted). The ECO'd top passed sign-off with 31 checks, with equivalence to the patched RTL and the frozen check (no cell changed, 65 nets rerouted). Idle power, flat timing, scan shift and the four-state check on RTL then passed on the ECO'd layouts, and the clock reports failed on the two listed misses. The top's release bars and the remaining own checks (the four-state check on netlists, scan capture, the GDS comparisons, board timing, pin list and hand-off) were still running or not yet started when the session had to land, and have no result. The clock report and the spare reports were run on the ECO'd layouts. The run record gives the steps, and `make signoff` at this commit runs them all.
+Release 1.3 is not signed off. Both ECO'd levels pass sign-off and its release bars, but three of the project's own checks fail on the release, each a listed miss below: the top's clock report, on the core skew with OCV (0.718 ns against 0.6 ns) and on the hold-buffer share (10.39% of the logic area against 10%), and the spare reports on both ECO'd layouts and on the top's base. A new machine started with an empty build folder, so the base was built again from inputs equal in content to 437decd's (engine-route-13, top-route-16), and every figure of it that was read equals release 1.2's base. The ECO stages ran at e836dc9 (engine-eco-4, top-eco-5). The ECO'd engine passed sign-off with 30 checks and the release bars with 31, and the ECO'd top with 31 and 32, each level with equivalence to the patched RTL and the frozen check (no cell added, removed, resized or moved; 87 and 65 nets rerouted). On the ECO'd layouts idle power, flat timing, scan shift, the four-state check on RTL and on the routed netlists, the floorplan and utilization checks, scan capture (47 of 48 gate enables caught, the one missed clocking only a scan lockup latch), the GDS comparisons with the base (the nine metal and via masks changed at each level, no other), board timing, the pin list and the hand-off passed. These steps ran one by one in the order and with the commands of `scripts/signoff.sh`, over two sessions at 79a5d8f and 77cca4f, whose later commits change no file that they read, rather than as one `make signoff`. The run record gives them, and `make signoff` at this commit runs them all.
 
 Release 1.2 puts clusters of spare cells into both levels' base layers and makes two changes on that base as a metal-only ECO: the training registers reset to 128 symbols (ECO 1), and every clock gate's test enable moves from `test_mode` to `scan_en`, so that scan observes the gates' enables (ECO 2). The RTL, model and case changes stand as patches in `eco/`, which make applies to a copy; the RTL, testbench and cases of the checkout are release 1.1's. The plan, its review and the ECO table are in the Interlocka-DFE specification (Spare cells, Metal-only ECOs), the design review (rows 39 to 56) and the integration notes (Spare cells and metal-only ECOs).
-Release 1.2 is built and signed off at commit 437decd by one `RUN=release-1.2 make signoff` in a fresh clone with `build` a link to an empty folder (base engine-route-11 and top-route-14, ECO engine-eco-3 and top-eco-3). The run was stopped by hand once, during the metal fill of the top's base GDS, and started again in the same clone and folder at the same commit; the second invocation kept the stages whose inputs had not changed in content and ran the rest. It built the base of both levels, signed off that same base in the background (engine SIGNOFF PASS with 29 checks, top with 30), built both ECO stages on it (the top's in two tries, as below), and signed off the ECO'd layouts: the engine passed sign-off with 30 checks and the release bars with 31, the top with 31 and 32, with the frozen check judged at both (no cell added, removed, resized or moved; 60 and 65 nets rerouted). 31 of the run's 34 steps passed; the three others are the top's spare report on the base and on the ECO'd layout (open items below), and the step that waits for the base's background run, which failed on that same spare report alone. The base's netlists and DEF and every sign-off figure but the simulators' run time equal those of the first release run at cd41644 (engine-route-10, top-route-13, engine-eco-2 and top-eco-2), whose ECO sign-off had stopped on a fault of `scripts/signoff.sh` and was made at ab0c487 on its layouts. A checkout of 437decd rebuilds it with `make signoff`. The run record in `runs/README.rst` gives both runs, the hashes of the base that was signed off and built on, and the trials before them.
+Release 1.2 is built at commit 437decd, and passed sign-off at both levels, by one `RUN=release-1.2 make signoff` in a fresh clone with `build` a link to an empty folder (base engine-route-11 and top-route-14, ECO engine-eco-3 and top-eco-3). The run was stopped by hand once, during the metal fill of the top's base GDS, and started again in the same clone and folder at the same commit; the second invocation kept the stages whose inputs had not changed in content and ran the rest. It built the base of both levels, signed off that same base in the background (engine SIGNOFF PASS with 29 checks, top with 30), built both ECO stages on it (the top's in two tries, as below), and signed off the ECO'd layouts: the engine passed sign-off with 30 checks and the release bars with 31, the top with 31 and 32, with the frozen check judged at both (no cell added, removed, resized or moved; 60 and 65 nets rerouted). 31 of the run's 34 steps passed; the three others are the top's spare report on the base and on the ECO'd layout (open items below), and the step that waits for the base's background run, which failed on that same spare report alone. With the top's spare reports failing, release 1.2 is not signed off by the requirements' definition either. The base's netlists and DEF and every sign-off figure but the simulators' run time equal those of the first release run at cd41644 (engine-route-10, top-route-13, engine-eco-2 and top-eco-2), whose ECO sign-off had stopped on a fault of `scripts/signoff.sh` and was made at ab0c487 on its layouts. A checkout of 437decd rebuilds it with `make signoff`. The run record in `runs/README.rst` gives both runs, the hashes of the base that was signed off and built on, and the trials before them.
 
 Release 1.1 adds clock gating: 18 gates by register group in each engine, a gate on each engine's clock that stops it while it holds no packet, and 9 gates on the top's own groups and idle units (Interlocka-DFE specification, Clock gating). Function, cycles per symbol and latency are those of release 1.0, and the locked testbench passes unchanged.
 Release 1.1 is built and signed off at commit fd334cf by one `RUN=top-route-11 make signoff` in a fresh clone with `build` a link to an empty folder (engine-route-8, top-route-11). All 22 steps of the run passed, and both levels passed sign-off and `--release`. A checkout of fd334cf rebuilds it with `make signoff`. Both power targets are met, at 42.17 mW for the chip and 13.98 mW for an engine. The run record in `runs/README.rst` gives the trials, the causes and what was not checked.
@@ -35,7 +35,7 @@ Release 1.3's figures come from the sign-off of engine-eco-4 and top-eco-5 and f
 | die area, engine | at most 1,229,000 um2 | 1,228,590 um2 | 1,228,590 um2 | 1,228,590 um2 | 1,228,590 um2 | 1,228,590 um2 | sign-off goal |
 | die area, top | at most 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | sign-off goal |
 | utilization at the first floorplan | 53% | engine 52.99%, top 53.25% | engine 52.99%, top 53.25% | engine 52.99%, top 53.25% | engine 52.99%, top 53.25% | 53.15%, 53.25% | `scripts/utilization.tcl` |
-| sign-off, every check | SIGNOFF PASS | engine PASS (30 checks, and 31 with `--release`); top PASS (31 checks), `--release` not finished | engine PASS (30 checks, and 31 with `--release`); top PASS (31 checks, and 32 with `--release`) | engine PASS (29 checks), top PASS (30 checks) | engine PASS (29 checks, and 30 with `--release`); top PASS (30 checks, and 31 with `--release`) | PASS (29, 30 checks) | `signoff run`, with `--release` |
+| sign-off, every check | SIGNOFF PASS | engine PASS (30 checks, and 31 with `--release`); top PASS (31 checks, and 32 with `--release`) | engine PASS (30 checks, and 31 with `--release`); top PASS (31 checks, and 32 with `--release`) | engine PASS (29 checks), top PASS (30 checks) | engine PASS (29 checks, and 30 with `--release`); top PASS (30 checks, and 31 with `--release`) | PASS (29, 30 checks) | `signoff run`, with `--release` |
 | engine setup and hold, every mode and corner | no violation | +0.732 ns, +0.110 ns | +0.732 ns, +0.109 ns | +0.732 ns, +0.109 ns | +0.394 ns, +0.114 ns | +0.806 ns, +0.125 ns | sign-off slack |
 | top setup and hold, every mode and corner | no violation | +0.804 ns, +0.078 ns | +0.804 ns, +0.078 ns | +0.804 ns, +0.081 ns | +1.026 ns, +0.069 ns | +1.346 ns, +0.018 ns | sign-off slack |
 | worst clock gate enable, setup and hold | no violation | engine +4.535 / +1.279 ns slow; top +4.987 / +1.041 ns slow, +7.653 / +0.400 ns fast | engine +4.559 / +1.279 ns slow, +7.606 / +0.499 ns fast; top +4.987 / +1.041 ns slow, +7.653 / +0.400 ns fast | engine +4.541 / +1.280 ns slow, +7.599 / +0.499 ns fast; top +5.017 / +1.005 ns slow, +7.666 / +0.385 ns fast | engine +4.508 / +1.159 ns slow, +7.568 / +0.463 ns fast; top +5.098 / +1.124 ns slow, +7.694 / +0.367 ns fast | no gate | `scripts/clock_report.tcl` at slow and fast; sign-off slack covers both modes |
@@ -48,7 +48,7 @@ Release 1.3's figures come from the sign-off of engine-eco-4 and top-eco-5 and f
 | `smp_clk` insertion from the pin, slow | at most 1.5 ns | 1.384 ns | 1.384 ns | 1.384 ns | 1.402 ns | 1.391 ns | the same |
 | static IR drop | top 2%, engine 1% | pass | pass | pass | pass | pass | sign-off ir |
 | scan shift through every chain | every chain | top 1,432 in each of 4 chains (two inverted at the ECO's bits), engine 1,132 and 1,132 | top 1,432 in each of 4 chains (two inverted at the ECO's bits), engine 1,132 and 1,132 | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | top 1,432 in each of 4 chains, engine 1,132 and 1,132 | 1,432, 1,431, 1,431, 1,431; 1,132, 1,131 | `scripts/scan_shift/run.sh` |
-| no unknown control output after reset (Icarus) | none | none in 14,332 edges on RTL; routed netlists not finished | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges | `scripts/xcheck/run.sh` on RTL and netlists |
+| no unknown control output after reset (Icarus) | none | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges, RTL and routed netlists | none in 14,332 edges | `scripts/xcheck/run.sh` on RTL and netlists |
 | gating changes no output byte or cycle | none | RTL of release 1.1 (CI) | RTL of release 1.1 (CI) | RTL of release 1.1 (CI) | none in the workload, configuration and reset cases | no gate | `scripts/clock_gate_check.sh` (CI) |
 | testbench on RTL and netlists, both levels | every run passes | pass (patched bench and cases, 12 runs with the case `start`) | pass (patched bench and cases) | pass | pass | pass | sign-off bench and gatesim |
 | mutants, top | 85% of 30 and 70% of 20 | 27 of 30, 20 of 20 (patched RTL) | 27 of 30, 20 of 20 (patched RTL) | RTL of release 1.1 (CI) | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
@@ -107,7 +107,7 @@ The tools needed are the machine's `signoff` command (the project's sign-off), O
 The test command is `make ci` (CI runs it through `.ci/run`).
 It checks that the committed cases match the reference model, runs the testbench, coverage and mutants at both levels through `signoff`, measures the decision loop, runs the clock gate check (every gate held open must change no output byte or cycle), runs the four-state check on the RTL, takes the engine through placement with its placed and floorplan checks, writes the engine's views from its global placement, synthesizes the top against them, and runs `signoff --early` on each level. It also applies the `eco/` patches to a copy, runs the testbench there at both levels (`make eco-bench`) and runs the patched model's case and property checks (`make eco-model-check`). A clean clone with an empty HOME passed all 14 steps in 11 minutes 17 seconds at commit af0d991, beside sign-off runs.
 
-`make signoff` runs outside CI. It rebuilds both levels' base to GDS, checks their spares, writes the hashes of the base's final databases and GDS, signs off that base in the background with its own checks (`make signoff-base` with `LAYOUTS=kept`, log in `build/signoff_base.log`), applies the release 1.2 ECO at each level on it (`make engine-metal-eco-abstract`, `make top-metal-eco-gds`) with the patched RTL synthesized beside it, runs `signoff --record` on the ECO'd engine and then the ECO'd top and `signoff --release` on both in runs of their own in the background (`build/signoff/NAME.release`), waits for the base's sign-off, and runs the power of both levels over the idle window, the project's own checks on the layouts (flat timing at slow and fast in both modes with hold held to +0.020 ns, the clock report of each level at slow and fast with the worst clock gate enables, scan shift through every chain, the four-state check on RTL and on the routed netlists, the floorplan checks and the utilization of each level), the scan capture test, the spare reports and the GDS comparison with the base, and then the board timing figures, the pin list and the hand-off views, all on the ECO'd layouts (`RELEASE_VARIANT=eco`). `make signoff-base` does the same for the base alone, and `LAYOUTS=kept` in either signs off the layouts in `build/` as they stand (with `LAYOUTS=kept`, `make signoff` leaves the base's sign-off to its own run).
+`make signoff` runs outside CI. It rebuilds both levels' base to GDS, checks their spares, writes the hashes of the base's final databases and GDS, signs off that base in the background with its own checks (`make signoff-base` with `LAYOUTS=kept`, log in `build/signoff_base.log`), applies the release's metal-only ECOs at each level on it (ECOs 2 to 4 in the engine, 1 and 2 in the top) (`make engine-metal-eco-abstract`, `make top-metal-eco-gds`) with the patched RTL synthesized beside it, runs `signoff --record` on the ECO'd engine and then the ECO'd top and `signoff --release` on both in runs of their own in the background (`build/signoff/NAME.release`), waits for the base's sign-off, and runs the power of both levels over the idle window, the project's own checks on the layouts (flat timing at slow and fast in both modes with hold held to +0.020 ns, the clock report of each level at slow and fast with the worst clock gate enables, scan shift through every chain, the four-state check on RTL and on the routed netlists, the floorplan checks and the utilization of each level), the scan capture test, the spare reports and the GDS comparison with the base, and then the board timing figures, the pin list and the hand-off views, all on the ECO'd layouts (`RELEASE_VARIANT=eco`). `make signoff-base` does the same for the base alone, and `LAYOUTS=kept` in either signs off the layouts in `build/` as they stand (with `LAYOUTS=kept`, `make signoff` leaves the base's sign-off to its own run).
 
 | Target | What it does |
 |---|---|
