@@ -105,7 +105,7 @@ Runs are recorded in [runs/](runs/README.rst).
 The tools needed are the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3.
 
 The test command is `make ci` (CI runs it through `.ci/run`).
-It checks that the committed cases match the reference model, runs the testbench, coverage and mutants at both levels through `signoff`, measures the decision loop, runs the clock gate check (every gate held open must change no output byte or cycle), runs the four-state check on the RTL, takes the engine through placement with its placed and floorplan checks, writes the engine's views from its global placement, synthesizes the top against them, and runs `signoff --early` on each level. It also applies the `eco/` patches to a copy, runs the testbench there at both levels (`make eco-bench`) and runs the patched model's case and property checks (`make eco-model-check`). A clean clone with an empty HOME passed all 14 steps in 11 minutes 17 seconds at commit af0d991, beside sign-off runs.
+It checks that the committed cases match the reference model, runs the testbench, coverage and mutants at both levels through `signoff`, measures the decision loop, runs the clock gate check (every gate held open must change no output byte or cycle), runs the four-state check on the RTL, takes the engine through placement with its placed and floorplan checks, writes the engine's views from its global placement, synthesizes the top against them, and runs `signoff --early` on each level. It also applies the `eco/` patches to a copy, runs the testbench there at both levels (`make eco-bench`) and runs the patched model's case and property checks (`make eco-model-check`). `.ci/run` in a clean clone with an empty HOME passed all 15 steps at commit 547524f, in 22 minutes 51 seconds of step time, with no other run on the machine.
 
 `make signoff` runs outside CI. It rebuilds both levels' base to GDS, checks their spares, writes the hashes of the base's final databases and GDS, signs off that base in the background with its own checks (`make signoff-base` with `LAYOUTS=kept`, log in `build/signoff_base.log`), applies the release's metal-only ECOs at each level on it (ECOs 2 to 4 in the engine, 1 and 2 in the top) (`make engine-metal-eco-abstract`, `make top-metal-eco-gds`) with the patched RTL synthesized beside it, runs `signoff --record` on the ECO'd engine and then the ECO'd top and `signoff --release` on both in runs of their own in the background (`build/signoff/NAME.release`), waits for the base's sign-off, and runs the power of both levels over the idle window, the project's own checks on the layouts (flat timing at slow and fast in both modes with hold held to +0.020 ns, the clock report of each level at slow and fast with the worst clock gate enables, scan shift through every chain, the four-state check on RTL and on the routed netlists, the floorplan checks and the utilization of each level), the scan capture test, the spare reports and the GDS comparison with the base, and then the board timing figures, the pin list and the hand-off views, all on the ECO'd layouts (`RELEASE_VARIANT=eco`). `make signoff-base` does the same for the base alone, and `LAYOUTS=kept` in either signs off the layouts in `build/` as they stand (with `LAYOUTS=kept`, `make signoff` leaves the base's sign-off to its own run).
 
