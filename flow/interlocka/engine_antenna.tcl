@@ -1,43 +1,25 @@
-# The engine abstract carries no antenna values, so check_antennas cannot see nets that cross its edge.
-# Every engine input and every gate that an engine output drives gets its own diode beside the pin.
+# The hardened blocks' views carry no antenna values for the metal and gates inside them, so check_antennas
+# cannot see nets that cross their edges. Every block input and every gate that a block output drives gets its
+# own diode beside the pin (block_diodes.tcl).
 set ::block [ord::get_db_block]
 set block $::block
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
+source [file join [file dirname [info script]] block_diodes.tcl]
+puts "block pin diodes: [add_block_diodes block_diode_]"
 
 proc add_diode {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     lassign [[[$iterm getInst] getBBox] ll] x y
   }
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_antennanp] engine_diode_[incr ::engine_diodes]]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_antennanp] trunk_diode_[incr ::trunk_diodes]]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect [$iterm getNet]
 }
 
-set ::engine_diodes 0
-foreach name {u_eng_fwd u_eng_rev} {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      add_diode $iterm
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] eq "CORE"} {
-          add_diode $load
-        }
-      }
-    }
-  }
-}
-puts "engine pin diodes: $::engine_diodes"
-
 # The trunk's wires run up to 2 mm into a few loads, such as the engines' clock gates. The route ECO
 # never reroutes a trunk net, so each load on one gets its diode here, before routing
-set trunk_diodes $::engine_diodes
+set ::trunk_diodes 0
 foreach net [$block getNets] {
   if {![string match clk_trunk_* [$net getName]]} {
     continue
@@ -48,7 +30,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "trunk load diodes: [expr {$::engine_diodes - $trunk_diodes}]"
+puts "trunk load diodes: $::trunk_diodes"
 
 # slew and capacitance on placement estimates, with the diodes in place; the flow repairs again on
 # global-route parasitics
