@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 RELEASE_VARIANT ?= base
 export RELEASE_VARIANT
 
-.PHONY: all cases model-check bench bench-engine mutants engine-check-floorplan engine-early top-early early xcheck engine-clock-report top-clock-report flat-timing scan-shift scan-capture idle-power board-timing ci signoff signoff-base handoff clean eco-src eco-bench eco-model-check
+.PHONY: all cases model-check bench bench-engine mutants engine-check-floorplan engine-early top-early early xcheck engine-clock-report top-clock-report flat-timing scan-shift scan-capture idle-power antenna-check antenna-check-test board-timing ci signoff signoff-base handoff clean eco-src eco-bench eco-model-check
 
 all: ci
 
@@ -101,6 +101,18 @@ idle-power:
 # SCAN_CAPTURE_ARGS=--report-only for the release 1.1 layout, whose gates are open in capture
 scan-capture:
 	scripts/scan_capture/run.sh $(SCAN_CAPTURE_ARGS)
+
+# the antenna rule on each level's finished GDS, with a diode or driver counted only from the metal that joins
+# it and the blocks' own metal and gates measured (scripts/antenna_check.py); the top takes over half an hour
+antenna-check:
+	rc=0; \
+	$(PYTHON) scripts/antenna_check.py $(RELEASE_ENGINE_RESULTS)/6_final.gds dfe_engine build/antenna/dfe_engine$(RELEASE_SUFFIX) || rc=1; \
+	$(PYTHON) scripts/antenna_check.py $(RELEASE_TOP_RESULTS)/6_final_filled.gds interlocka build/antenna/interlocka$(RELEASE_SUFFIX) || rc=1; \
+	exit $$rc
+
+# the antenna check on three drawn layouts, two of which it must fail
+antenna-check-test:
+	$(PYTHON) scripts/antenna_check_test.py build/antenna/test
 
 ci:
 	bash scripts/ci.sh

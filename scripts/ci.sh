@@ -21,6 +21,7 @@ step eco-model-check make eco-model-check
 step decision-loop scripts/decision_loop.sh
 step clock-gate-check scripts/clock_gate_check.sh
 step xcheck make xcheck
+step antenna-check-test make antenna-check-test
 step engine-place make engine-place
 step engine-placed-checks make engine-check
 step engine-floorplan-check make engine-check-floorplan

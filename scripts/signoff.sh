@@ -120,6 +120,9 @@ if [ "$scope" = release ]; then
     build/interlocka/results/ihp-sg13g2/interlocka/eco/6_final_filled.gds --allowed Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 fi
 
+# the antenna rule with each diode counted from the metal that joins it, on both levels' finished GDS
+step antenna make antenna-check
+
 # hand-off documents and views from the signed-off layouts; RUN names the run in the board timing sheet
 step board-timing make board-timing RUN="${RUN:-make-signoff}"
 step pinlist make pinlist
