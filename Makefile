@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 RELEASE_VARIANT ?= base
 export RELEASE_VARIANT
 
-.PHONY: all cases model-check bench bench-engine mutants engine-check-floorplan engine-early top-early early xcheck engine-clock-report top-clock-report flat-timing scan-shift scan-capture idle-power antenna-check antenna-check-test board-timing ci signoff signoff-base handoff clean eco-src eco-bench eco-model-check
+.PHONY: all cases model-check bench bench-engine mutants engine-check-floorplan engine-early top-early early xcheck engine-clock-report top-clock-report flat-timing scan-shift scan-capture idle-power antenna-check antenna-check-test tm2-space-check tm2-space-check-test board-timing ci signoff signoff-base handoff clean eco-src eco-bench eco-model-check
 
 all: ci
 
@@ -113,6 +113,17 @@ antenna-check:
 # the antenna check on three drawn layouts, two of which it must fail
 antenna-check-test:
 	$(PYTHON) scripts/antenna_check_test.py build/antenna/test
+
+# the kit's recommended TopMetal2 space rule TM2.bR on each level's finished GDS (scripts/tm2_space_check.py)
+tm2-space-check:
+	rc=0; \
+	$(PYTHON) scripts/tm2_space_check.py $(RELEASE_ENGINE_RESULTS)/6_final.gds dfe_engine build/tm2_space/dfe_engine$(RELEASE_SUFFIX) || rc=1; \
+	$(PYTHON) scripts/tm2_space_check.py $(RELEASE_TOP_RESULTS)/6_final_filled.gds interlocka build/tm2_space/interlocka$(RELEASE_SUFFIX) || rc=1; \
+	exit $$rc
+
+# the TopMetal2 space check on three drawn layouts, two of which it must fail
+tm2-space-check-test:
+	$(PYTHON) scripts/tm2_space_check.py --test build/tm2_space/test
 
 ci:
 	bash scripts/ci.sh

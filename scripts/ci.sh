@@ -22,6 +22,7 @@ step decision-loop scripts/decision_loop.sh
 step clock-gate-check scripts/clock_gate_check.sh
 step xcheck make xcheck
 step antenna-check-test make antenna-check-test
+step tm2-space-check-test make tm2-space-check-test
 step engine-place make engine-place
 step engine-placed-checks make engine-check
 step engine-floorplan-check make engine-check-floorplan

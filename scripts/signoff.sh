@@ -122,6 +122,8 @@ fi
 
 # the antenna rule with each diode counted from the metal that joins it, on both levels' finished GDS
 step antenna make antenna-check
+# the kit's recommended space beside wide TopMetal2 lines, which sign-off's DRC leaves out
+step tm2-space make tm2-space-check
 
 # hand-off documents and views from the signed-off layouts; RUN names the run in the board timing sheet
 step board-timing make board-timing RUN="${RUN:-make-signoff}"
