@@ -57,14 +57,14 @@ engine-cts: engine-place
 	$(call engine_stage,cts,$(ENGINE_RESULTS)/detail_place.hash flow/dfe_engine/post_cts.tcl flow/common/clock_gates.tcl,$(ENGINE_RESULTS)/4_cts.odb,$(ENGINE_ORFS) do-4_1_cts do-4_cts)
 
 engine-global-route: engine-cts
-	$(call engine_stage,global_route,$(ENGINE_RESULTS)/cts.hash flow/dfe_engine/fastroute.tcl,$(ENGINE_RESULTS)/5_1_grt.odb,$(ENGINE_ORFS) do-5_1_grt)
+	$(call engine_stage,global_route,$(ENGINE_RESULTS)/cts.hash flow/dfe_engine/fastroute.tcl flow/dfe_engine/diodes.tcl flow/common/block_diodes.tcl,$(ENGINE_RESULTS)/5_1_grt.odb,$(ENGINE_ORFS) do-5_1_grt)
 
 engine-route: engine-global-route
 	$(call engine_stage,route,$(ENGINE_RESULTS)/global_route.hash,$(ENGINE_RESULTS)/5_route.odb,$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # hold repair after routing writes 6_1_fill, which stands in for the flow's own copy of 5_route
 engine-hold-eco: engine-route
-	$(call engine_stage,hold_eco,$(ENGINE_RESULTS)/route.hash flow/dfe_engine/extract.tcl flow/dfe_engine/hold_eco.tcl flow/dfe_engine/fill_rules.py,$(ENGINE_RESULTS)/6_1_fill.odb,$(ENGINE_HOLD_ECO_CMD))
+	$(call engine_stage,hold_eco,$(ENGINE_RESULTS)/route.hash flow/dfe_engine/extract.tcl flow/dfe_engine/hold_eco.tcl flow/dfe_engine/fill_rules.py flow/common/block_diodes.tcl,$(ENGINE_RESULTS)/6_1_fill.odb,$(ENGINE_HOLD_ECO_CMD))
 
 ENGINE_HOLD_ECO_CMD = $(ENGINE_ORFS) run RUN_SCRIPT=$(abspath flow/dfe_engine/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract && \
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(abspath flow/dfe_engine/hold_eco.tcl) RUN_LOG_NAME_STEM=5_5_hold_eco

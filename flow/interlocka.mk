@@ -25,11 +25,11 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 $(TOP_CONFIG) \
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 $(TOP_CONFIG) \
   $(addprefix $(TOP_ROOT)/flow/interlocka/,clock_trunk.tcl post_cts.tcl) $(TOP_ROOT)/flow/common/clock_gates.tcl \
   $(TOP_ROOT)/flow/common/spares.tcl
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,engine_antenna.tcl block_diodes.tcl post_grt.tcl)
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,engine_antenna.tcl post_grt.tcl) $(TOP_ROOT)/flow/common/block_diodes.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256 $(TOP_CONFIG) $(TOP_ROOT)/flow/interlocka/decap.tcl
-TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,extract.tcl route_eco.tcl block_diodes.tcl clock_level.tcl) \
-  $(TOP_ROOT)/flow/common/clock_gates.tcl
-TOP_ECO2_INPUTS = $(TOP_STAMPS)/eco.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,extract.tcl route_eco.tcl block_diodes.tcl)
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,extract.tcl route_eco.tcl clock_level.tcl) \
+  $(TOP_ROOT)/flow/common/clock_gates.tcl $(TOP_ROOT)/flow/common/block_diodes.tcl
+TOP_ECO2_INPUTS = $(TOP_STAMPS)/eco.sha256 $(TOP_CONFIG) $(addprefix $(TOP_ROOT)/flow/interlocka/,extract.tcl route_eco.tcl) $(TOP_ROOT)/flow/common/block_diodes.tcl
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco2.sha256 $(TOP_CONFIG)
 
 # $(1) stage, $(2) inputs, $(3) result, $(4) orfs clean target, $(5) orfs build target

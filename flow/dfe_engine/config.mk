@@ -33,12 +33,15 @@ export CORE_AREA = 10.08 11.34 1049.76 1145.34
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(ENGINE_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(ENGINE_FLOW_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW_DIR)/diodes.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export IO_CONSTRAINTS = $(ENGINE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(ENGINE_FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 40 40
+# the same halo, for the diodes beside the SRAM pins (diodes.tcl)
+export SRAM_HALO = 40
 export TAPCELL_TCL = $(ENGINE_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(ENGINE_FLOW_DIR)/pdn.tcl
 

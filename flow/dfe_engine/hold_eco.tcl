@@ -20,6 +20,9 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# an SRAM input that a new hold buffer cut from its diode gets one of its own (flow/common/block_diodes.tcl)
+source [file join [file dirname [info script]] .. common block_diodes.tcl]
+puts "hold_eco: [add_block_diodes eco_diode_ * 1] SRAM pin diodes added"
 detailed_placement
 
 # wires of every net on a new, moved or resized cell are rebuilt

@@ -1,10 +1,11 @@
 # The hardened blocks' views carry no antenna values for the metal and gates inside them, so check_antennas
 # cannot see nets that cross their edges. Every block input and every gate that a block output drives gets its
-# own diode beside the pin (block_diodes.tcl).
+# own diode beside the pin (flow/common/block_diodes.tcl): the engines' here, and the SRAMs' after global
+# routing and its repair (post_grt.tcl).
 set ::block [ord::get_db_block]
 set block $::block
-source [file join [file dirname [info script]] block_diodes.tcl]
-puts "block pin diodes: [add_block_diodes block_diode_]"
+source [file join [file dirname [info script]] .. common block_diodes.tcl]
+puts "engine pin diodes: [add_block_diodes engine_diode_ dfe_engine]"
 
 proc add_diode {iterm} {
   lassign [$iterm getAvgXY] found x y

@@ -253,10 +253,10 @@ foreach inst [$block getInsts] {
 }
 puts "route_eco: $beside_load new hold buffers moved beside their one load, [llength $toward_driver] of them toward their driver to lie near a spare cluster ($toward_driver)"
 
-# A buffer that a repair put between a block pin and its diode leaves the pin with no diode beside it, so
-# each such pin gets one here (block_diodes.tcl). The diodes are new cells, legalized and routed below
-source [file join [file dirname [info script]] block_diodes.tcl]
-puts "route_eco: [add_block_diodes eco${round}_diode_] block pin diodes added"
+# A buffer that a repair put between a block pin and its diode leaves the pin on a net with no diode, so each
+# such pin gets one here (flow/common/block_diodes.tcl). The diodes are new cells, legalized and routed below
+source [file join [file dirname [info script]] .. common block_diodes.tcl]
+puts "route_eco: [add_block_diodes eco${round}_diode_ * 1] block pin diodes added"
 
 # Room for the new and resized cells: fill and decap cells within 20 um of each are removed, and the
 # other decap cells stay, since decap cells placed after routing break M1.b beside the router's Metal1

@@ -8,13 +8,19 @@
 # metals, on every net that crosses a block's edge, whether or not the net breaks the rule in this routing:
 # a new route moves the faults to other nets.
 #
+# A gate that an SRAM output drives has no diode added: the SRAM's LEF gives each output pin its driver's
+# diffusion on the pin's own layer (ANTENNADIFFAREA on Metal2), so the net's wire joins the driver where it
+# reaches the pin. An engine's output pin carries no such value, and its loads get their diodes.
+#
 # A block input driven by a tie cell has no diode added. Each tie cell drives one pin (the flow's tie fanout
 # repair) and stands beside it outside the halo, where a diode would stand, and its drain is joined to the
 # net on Metal1 as a diode's would be.
 #
-# add_block_diodes adds a diode where a pin has none on its net within reach, so that the route ECO can call
-# it again after its repair has put new cells between a block pin and its old diode. It returns the number
-# of diodes added; the caller legalizes them.
+# add_block_diodes adds a diode where a pin has none on its net within reach, so that it can run again after
+# a repair has put new cells between a block pin and its old diode. It returns the number of diodes added;
+# the caller legalizes them. The SRAMs' diodes go in after global routing and the flow's repair on its
+# parasitics (place_block_diodes), since with them in place before it the repair's legalization failed in
+# the channel between packet buffers 0 and 1, where the cells fill about 70% of the rows.
 
 # Reach from a pin within which a diode on its net counts as beside it, in um: 50 um, beyond a block's halo.
 # Legalization moved diodes up to 32 um along the full rows at the engine's SRAM pins in a trial
@@ -81,14 +87,17 @@ proc block_diode_place {iterm master} {
   return [list $x $y]
 }
 
-# $prefix names the new diodes, numbered from 1
-proc add_block_diodes {prefix} {
+# $prefix names the new diodes, numbered from 1; $blocks is a glob of the block masters whose pins are served.
+# With $anywhere 1 a diode anywhere on the pin's net counts, for a second pass after a repair: legalization
+# leaves some diodes beyond the reach in full rows, and a pin that a new buffer cut from its diode is on a net
+# with none
+proc add_block_diodes {prefix {blocks *} {anywhere 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set count 0
   set pins {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] || ![string match $blocks [[$inst getMaster] getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -100,7 +109,7 @@ proc add_block_diodes {prefix} {
         if {![block_diode_tied $net]} {
           lappend pins $iterm
         }
-      } elseif {[$iterm isOutputSignal]} {
+      } elseif {[$iterm isOutputSignal] && ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
         foreach load [$net getITerms] {
           if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] eq "CORE"} {
             lappend pins $load
@@ -110,7 +119,7 @@ proc add_block_diodes {prefix} {
     }
   }
   foreach iterm $pins {
-    if {[block_diode_near $iterm [block_diode_reach [$iterm getInst]]]} {
+    if {[block_diode_near $iterm [expr {$anywhere ? 1e6 : [block_diode_reach [$iterm getInst]]}]]} {
       continue
     }
     lassign [block_diode_place $iterm $master] x y
@@ -120,4 +129,15 @@ proc add_block_diodes {prefix} {
     [$diode findITerm A] connect [$iterm getNet]
   }
   return $count
+}
+
+# After global routing and the flow's repair on its parasitics: diodes for every block pin that has none,
+# legalized with every other cell free to move, and their nets routed again. Returns the number added
+proc place_block_diodes {prefix} {
+  global_route -start_incremental
+  set added [add_block_diodes $prefix]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  return $added
 }
