@@ -139,7 +139,8 @@ def main():
     print(f"antenna: {args.gds} ({args.topcell}), {len(CATEGORIES)} categories read")
     for category in CATEGORIES:
         print(f"FIGURE antenna_{category} {counts.get(category, 0)}")
-    # one line a gate: the worst ratio over the Ant.b categories that flag it, and its lowest such layer
+    # one line a gate shape (a transistor's gate polygon): the worst ratio over the Ant.b categories that flag
+    # it, and its lowest such layer
     gates = {}
     failing = []
     for category, cell, values in found:
@@ -160,7 +161,7 @@ def main():
         gates[(cell, polygon)] = (max(worst, ratio), lowest)
     standing = []
     for (cell, polygon), (ratio, lowest) in sorted(gates.items()):
-        line = f"gate in {cell} at {polygon}: {ratio:.2f}, from {lowest}"
+        line = f"gate shape in {cell} at {polygon}: {ratio:.2f}, from {lowest}"
         if ratio <= STANDS:
             standing.append(line)
         else:
@@ -172,9 +173,9 @@ def main():
     for line in failing[:50]:
         print(f"  fails: {line}")
     if failing:
-        fail(f"{len(failing)} gates or items over the rule ({', '.join(f'{name} {n}' for name, n in sorted(counts.items()))})")
+        fail(f"{len(failing)} gate shapes or items over the rule ({', '.join(f'{name} {n}' for name, n in sorted(counts.items()))})")
     print(f"PASS antenna: no gate over {STANDS:.0f} and no item of another category in {len(CATEGORIES)} "
-          f"categories; {len(standing)} gates stand between 200 and {STANDS:.0f}")
+          f"categories; {len(standing)} gate shapes stand between 200 and {STANDS:.0f}")
 
 
 if __name__ == "__main__":
