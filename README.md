@@ -4,12 +4,14 @@ Interlocka-DFE is a four-channel bidirectional soft-combining decision-feedback 
 It stores each QPSK packet of up to 1,024 symbols from four hydrophone channels, equalizes it forward and time-reversed in two identical engines (32 T/2 feedforward taps a channel, 96 feedback taps, LMS adaptation and a second-order phase tracker), scales each direction's LLRs by its running error power, merges the directions by reliability and sends two soft bits per data symbol.
 The chip is built in IHP SG13G2 with OpenROAD-flow-scripts at 100 MHz, from the chip top `interlocka` with its pad ring and the hardened partition `dfe_engine`, which is placed twice.
 
-![Routed chip top with spare cells, top-route-14](runs/top_routed.png)
+![Routed chip top with spare cells and block pin diodes, top-route-17](runs/top_routed.png)
 
 ## Releases
 
+Release 1.4 mends two faults against the kit's rules in the base layers, which sign-off does not show, and carries release 1.3's metal-only ECOs (1 to 4) onto the new base unchanged. Release 1.3's top breaks the antenna rule at `u_soft_buffer.u_sram_rev` `A_ADDR[5]` (259 against 200 on Metal3, with the macro's own metal and gates counted and a driver or diode counted only from the metal that joins it to the gate), and the kit's recommended rule TM2.bR on the core ring, whose two 10 um TopMetal2 lines stand 4 um apart against 5 um. In release 1.4 a diode stands beside every SRAM input at both levels, placed after global routing and its repair, as the engines' pins at the top had theirs already; the route ECO and the engine's hold repair give a diode to every block pin that a repair left on a net with none; and the core ring's lines stand 5 um apart (`flow/common/block_diodes.tcl`, Chip top floorplan: Power grid, Routing and GDS). Two checks of the project's stand in for these rules on the finished GDS of each level, since sign-off's DRC and antenna checks do not judge them: `make antenna-check`, a copy of the kit's antenna deck that counts a diode or a driver only from the metal that joins it, in which a ratio over 200 and up to 220 stands and is listed, and `make tm2-space-check`, the rule TM2.bR with KLayout's shielding off, since the kit's own form of it flagged nothing on two such lines here. Both run in `make signoff`, and their tests, which see each check fail on drawn bad layouts, run in CI. The engine's base rebuilt from release 1.3's inputs (engine-route-14) read 200.8 by the antenna check at an input of `u_coef.u_ff_sram`, within the 220 that stands, and the SRAM diodes take that net off the list.
+
 Release 1.3 mends the start of the equalizer in the engine, as two more metal-only changes on the release 1.2 base. At `FF_WORDS` = 1 the window's word offset is 0, so both taps hold the symbol's own word and the start cursor lies between them (ECO 3). The reverse engine starts its cursor on tap 2a, so that both engines start on packet sample 2p of each symbol, where the interface expects the main path (ECO 4). The RTL, model and case changes stand as the patches `eco/30-rtl-start.patch` and `eco/40-model-start.patch` after release 1.2's, and the ECO's method and spares are in the Interlocka-DFE specification (Metal-only ECOs). The new testbench case `start` holds a packet at `FF_WORDS` = 1 and two packets whose head training block is damaged, and release 1.2's RTL fails it. `model/check_start.py`, added by the patch, shows the merged bits deciding the sent data on those channels. The clock report now gives the core skew with OCV and counts the hold buffers against the cell area without the spares.
-Release 1.3 is not signed off. Both ECO'd levels pass sign-off and its release bars, but three of the project's own checks fail on the release, each a listed miss below: the top's clock report, on the core skew with OCV (0.718 ns against 0.6 ns) and on the hold-buffer share (10.39% of the logic area against 10%), and the spare reports on both ECO'd layouts and on the top's base. A new machine started with an empty build folder, so the base was built again from inputs equal in content to 437decd's (engine-route-13, top-route-16), and every figure of it that was read equals release 1.2's base. The ECO stages ran at e836dc9 (engine-eco-4, top-eco-5). The ECO'd engine passed sign-off with 30 checks and the release bars with 31, and the ECO'd top with 31 and 32, each level with equivalence to the patched RTL and the frozen check (no cell added, removed, resized or moved; 87 and 65 nets rerouted). On the ECO'd layouts idle power, flat timing, scan shift, the four-state check on RTL and on the routed netlists, the floorplan and utilization checks, scan capture (47 of 48 gate enables caught, the one missed clocking only a scan lockup latch), the GDS comparisons with the base (the nine metal and via masks changed at each level, no other), board timing, the pin list and the hand-off passed. These steps ran one by one in the order and with the commands of `scripts/signoff.sh`, over two sessions at 79a5d8f and 77cca4f, whose later commits change no file that they read, rather than as one `make signoff`. The run record gives them, and `make signoff` at this commit runs them all.
+Release 1.3 is not signed off. Its top breaks the antenna rule and TM2.bR, as above. Both ECO'd levels pass sign-off and its release bars, but three of the project's own checks fail on the release, each a listed miss below: the top's clock report, on the core skew with OCV (0.718 ns against 0.6 ns) and on the hold-buffer share (10.39% of the logic area against 10%), and the spare reports on both ECO'd layouts and on the top's base. A new machine started with an empty build folder, so the base was built again from inputs equal in content to 437decd's (engine-route-13, top-route-16), and every figure of it that was read equals release 1.2's base. The ECO stages ran at e836dc9 (engine-eco-4, top-eco-5). The ECO'd engine passed sign-off with 30 checks and the release bars with 31, and the ECO'd top with 31 and 32, each level with equivalence to the patched RTL and the frozen check (no cell added, removed, resized or moved; 87 and 65 nets rerouted). On the ECO'd layouts idle power, flat timing, scan shift, the four-state check on RTL and on the routed netlists, the floorplan and utilization checks, scan capture (47 of 48 gate enables caught, the one missed clocking only a scan lockup latch), the GDS comparisons with the base (the nine metal and via masks changed at each level, no other), board timing, the pin list and the hand-off passed. These steps ran one by one in the order and with the commands of `scripts/signoff.sh`, over two sessions at 79a5d8f and 77cca4f, whose later commits change no file that they read, rather than as one `make signoff`. The run record gives them, and `make signoff` at this commit runs them all.
 
 Release 1.2 puts clusters of spare cells into both levels' base layers and makes two changes on that base as a metal-only ECO: the training registers reset to 128 symbols (ECO 1), and every clock gate's test enable moves from `test_mode` to `scan_en`, so that scan observes the gates' enables (ECO 2). The RTL, model and case changes stand as patches in `eco/`, which make applies to a copy; the RTL, testbench and cases of the checkout are release 1.1's. The plan, its review and the ECO table are in the Interlocka-DFE specification (Spare cells, Metal-only ECOs), the design review (rows 39 to 56) and the integration notes (Spare cells and metal-only ECOs).
 Release 1.2 is built at commit 437decd, and passed sign-off at both levels, by one `RUN=release-1.2 make signoff` in a fresh clone with `build` a link to an empty folder (base engine-route-11 and top-route-14, ECO engine-eco-3 and top-eco-3). The run was stopped by hand once, during the metal fill of the top's base GDS, and started again in the same clone and folder at the same commit; the second invocation kept the stages whose inputs had not changed in content and ran the rest. It built the base of both levels, signed off that same base in the background (engine SIGNOFF PASS with 29 checks, top with 30), built both ECO stages on it (the top's in two tries, as below), and signed off the ECO'd layouts: the engine passed sign-off with 30 checks and the release bars with 31, the top with 31 and 32, with the frozen check judged at both (no cell added, removed, resized or moved; 60 and 65 nets rerouted). 31 of the run's 34 steps passed; the three others are the top's spare report on the base and on the ECO'd layout (open items below), and the step that waits for the base's background run, which failed on that same spare report alone. With the top's spare reports failing, release 1.2 is not signed off by the requirements' definition either. The base's netlists and DEF and every sign-off figure but the simulators' run time equal those of the first release run at cd41644 (engine-route-10, top-route-13, engine-eco-2 and top-eco-2), whose ECO sign-off had stopped on a fault of `scripts/signoff.sh` and was made at ab0c487 on its layouts. A checkout of 437decd rebuilds it with `make signoff`. The run record in `runs/README.rst` gives both runs, the hashes of the base that was signed off and built on, and the trials before them.
@@ -105,9 +107,9 @@ Runs are recorded in [runs/](runs/README.rst).
 The tools needed are the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3.
 
 The test command is `make ci` (CI runs it through `.ci/run`).
-It checks that the committed cases match the reference model, runs the testbench, coverage and mutants at both levels through `signoff`, measures the decision loop, runs the clock gate check (every gate held open must change no output byte or cycle), runs the four-state check on the RTL, takes the engine through placement with its placed and floorplan checks, writes the engine's views from its global placement, synthesizes the top against them, and runs `signoff --early` on each level. It also applies the `eco/` patches to a copy, runs the testbench there at both levels (`make eco-bench`) and runs the patched model's case and property checks (`make eco-model-check`). `.ci/run` in a clean clone with an empty HOME passed all 15 steps at commit 547524f, in 22 minutes 51 seconds of step time, with no other run on the machine.
+It checks that the committed cases match the reference model, runs the testbench, coverage and mutants at both levels through `signoff`, measures the decision loop, runs the clock gate check (every gate held open must change no output byte or cycle), runs the four-state check on the RTL, takes the engine through placement with its placed and floorplan checks, writes the engine's views from its global placement, synthesizes the top against them, and runs `signoff --early` on each level. It also applies the `eco/` patches to a copy, runs the testbench there at both levels (`make eco-bench`) and runs the patched model's case and property checks (`make eco-model-check`), and runs the antenna check and the TopMetal2 space check on layouts that their tests draw, each of which must fail on the bad ones (`make antenna-check-test`, `make tm2-space-check-test`). `.ci/run` in a clean clone with an empty HOME passed all 15 steps at commit 547524f, in 22 minutes 51 seconds of step time, with no other run on the machine.
 
-`make signoff` runs outside CI. It rebuilds both levels' base to GDS, checks their spares, writes the hashes of the base's final databases and GDS, signs off that base in the background with its own checks (`make signoff-base` with `LAYOUTS=kept`, log in `build/signoff_base.log`), applies the release's metal-only ECOs at each level on it (ECOs 2 to 4 in the engine, 1 and 2 in the top) (`make engine-metal-eco-abstract`, `make top-metal-eco-gds`) with the patched RTL synthesized beside it, runs `signoff --record` on the ECO'd engine and then the ECO'd top and `signoff --release` on both in runs of their own in the background (`build/signoff/NAME.release`), waits for the base's sign-off, and runs the power of both levels over the idle window, the project's own checks on the layouts (flat timing at slow and fast in both modes with hold held to +0.020 ns, the clock report of each level at slow and fast with the worst clock gate enables, scan shift through every chain, the four-state check on RTL and on the routed netlists, the floorplan checks and the utilization of each level), the scan capture test, the spare reports and the GDS comparison with the base, and then the board timing figures, the pin list and the hand-off views, all on the ECO'd layouts (`RELEASE_VARIANT=eco`). `make signoff-base` does the same for the base alone, and `LAYOUTS=kept` in either signs off the layouts in `build/` as they stand (with `LAYOUTS=kept`, `make signoff` leaves the base's sign-off to its own run).
+`make signoff` runs outside CI. It rebuilds both levels' base to GDS, checks their spares, writes the hashes of the base's final databases and GDS, signs off that base in the background with its own checks (`make signoff-base` with `LAYOUTS=kept`, log in `build/signoff_base.log`), applies the release's metal-only ECOs at each level on it (ECOs 2 to 4 in the engine, 1 and 2 in the top) (`make engine-metal-eco-abstract`, `make top-metal-eco-gds`) with the patched RTL synthesized beside it, runs `signoff --record` on the ECO'd engine and then the ECO'd top and `signoff --release` on both in runs of their own in the background (`build/signoff/NAME.release`), waits for the base's sign-off, and runs the power of both levels over the idle window, the project's own checks on the layouts (flat timing at slow and fast in both modes with hold held to +0.020 ns, the clock report of each level at slow and fast with the worst clock gate enables, scan shift through every chain, the four-state check on RTL and on the routed netlists, the floorplan checks and the utilization of each level), the scan capture test, the spare reports, the GDS comparison with the base, the antenna check and the TopMetal2 space check on both levels' GDS (`make antenna-check`, `make tm2-space-check`), and then the board timing figures, the pin list and the hand-off views, all on the ECO'd layouts (`RELEASE_VARIANT=eco`). `make signoff-base` does the same for the base alone, and `LAYOUTS=kept` in either signs off the layouts in `build/` as they stand (with `LAYOUTS=kept`, `make signoff` leaves the base's sign-off to its own run).
 
 | Target | What it does |
 |---|---|
@@ -119,6 +121,7 @@ It checks that the committed cases match the reference model, runs the testbench
 | `make signoff-base` | the base alone, signed off with the own checks |
 | `make eco-src`, `make eco-bench`, `make eco-model-check` | the patched copy of the sources, its testbench at both levels, and its model's checks |
 | `make handoff`, `make pinlist`, `make board-timing RUN=NAME` | hand-off views, pin list and board timing figures from the final layouts |
+| `make antenna-check`, `make tm2-space-check` | the antenna rule with each diode counted from the metal that joins it, and the kit's TM2.bR, on both levels' GDS |
 
 Build results go to `build/`, which should be a link to a folder outside the checkout.
 A stage is rerun only when the content of its inputs changes. `TOP_BUILD` moves the top's build folder, and `signoff run signoff/interlocka.toml -D top_build=FOLDER` signs off the top from there.
