@@ -310,7 +310,7 @@ From release 1.2 both levels carry clusters of spare cells in their base layers 
 Each cluster holds four ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an ``sg13g2_mux2_1``, an ``sg13g2_buf_4``, an ``sg13g2_dlygate4sd3_1``, an ``sg13g2_sdfrbpq_1``, four ``sg13g2_tielo`` and one ``sg13g2_tiehi``, named ``spare_N_K`` and ``spare_N_tieK``.
 Every spare input is tied low. The spare flops hang on leaf nets of the built clock tree, or, in the top's clusters beside the clock trunk, on the trunk buffer beside them; they are held in reset, and they lie in no scan chain.
 
-.. list-table:: Spares after the release 1.3 ECOs
+.. list-table:: Spares after the release 1.4 ECOs
    :header-rows: 1
 
    * - Level
@@ -318,16 +318,16 @@ Every spare input is tied low. The spare flops hang on leaf nets of the built cl
      - Spare cells
      - Used by the ECO
      - Worst distance from a logic cell to a full cluster, on the base
-   * - ``dfe_engine`` (engine-route-13, engine-eco-4)
+   * - ``dfe_engine`` (engine-route-15, engine-eco-5)
      - 62
      - 868
      - 2 ``sg13g2_nor2_1``, 2 ``sg13g2_inv_2``, 1 ``sg13g2_a21oi_1``, 1 ``sg13g2_buf_4`` (ECO 3), 1 ``sg13g2_mux2_1`` and 1 ``sg13g2_nand2_1`` (ECO 4), from clusters 16, 12 and 35
      - 124.9 um, limit 150 um
-   * - ``interlocka`` (top-route-16, top-eco-5)
+   * - ``interlocka`` (top-route-17, top-eco-6)
      - 49
      - 686
-     - 16 ``sg13g2_inv_2`` (ECO 1), 1 ``sg13g2_buf_4`` (ECO 2)
-     - 355.6 um at a hold buffer beside an engine pin, limit 300 um (not met)
+     - 16 ``sg13g2_inv_2`` (ECO 1), from clusters 8, 1, 9 and 38; ECO 2 moved only single gate pins
+     - 372.0 um at a hold buffer beside an engine pin, limit 300 um (not met)
 
 .. list-table:: ECOs of releases 1.2 and 1.3
    :header-rows: 1

@@ -868,11 +868,11 @@ Without it, top-route-12 had its first trunk buffer 996.6 um and the repeater ``
      - 300 um
      - 225 um
      - 49 (43 after global placement, 6 after the tree)
-     - 686, 6.53% of 10,513
-     - 355.6 um, not met
+     - 686, 6.56% of 10,461
+     - 372.0 um, not met
 
-The figures are those of engine-route-13 and top-route-16, read by ``scripts/spare_report.tcl`` on the final databases; engine-route-10 and -11 and top-route-13 and -14 read the same.
-The top misses its limit on a cell that the flow adds after both passes: ``hold5065``, a hold buffer that the repair after the tree puts beside an engine pin in the gap west of the forward engine.
+The figures are those of engine-route-15 and top-route-17, release 1.4's base, read by ``scripts/spare_report.tcl`` on the final databases; engine-route-10, -11 and -13 read the same as the engine, and top-route-13, -14 and -16 355.6 um at ``hold5065``.
+The top misses its limit on a cell that the flow adds after both passes: ``hold5098``, a hold buffer that the repair after the tree puts beside an engine pin (the forward engine's ``pb_rdata[15]``) in the gap west of the forward engine.
 In top-route-12, with the first pass alone, the clock trunk's first buffer lay 996.6 um and a repeater on a scan input 466.3 um from the nearest cluster; the second pass covers both.
 Moving the repair's new cells toward their drivers, to within 250 um of a cluster, failed legalization at global route in the packet buffer channel (base trial 6 in the run record).
 A third pass after that repair met the limit (239.5 um, 50 clusters, top-route-15), and that base signed off, but the top's ECO on it broke the antenna rule on ``net4589``, a ``scan_en`` net that the ECO does not touch and that the detailed router rerouted without the base's Metal5 jump (374.17 against 200).
