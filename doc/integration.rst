@@ -329,7 +329,7 @@ Every spare input is tied low. The spare flops hang on leaf nets of the built cl
      - 16 ``sg13g2_inv_2`` (ECO 1), from clusters 8, 1, 9 and 38; ECO 2 moved only single gate pins
      - 372.0 um at a hold buffer beside an engine pin, limit 300 um (not met)
 
-.. list-table:: ECOs of releases 1.2 and 1.3
+.. list-table:: ECOs of releases 1.2 to 1.4
    :header-rows: 1
 
    * - No.
@@ -346,9 +346,9 @@ Every spare input is tied low. The spare flops hang on leaf nets of the built cl
      - one change with ECO 2, see below
    * - 2
      - Every gate's ``SCE`` was on ``test_mode``, so scan observed no gate enable (Interlocka-DFE design review, row 31).
-     - every clock gate's ``SCE`` from ``test_mode`` to ``scan_en``: 18 in the engine, by two ``test_mode`` buffers moved whole and four single pins; 12 in the top, including a clone of ``u_combiner.u_gate``, by one buffer moved whole and eleven single pins
-     - none in the engine; one spare ``sg13g2_buf_4`` in the top, for a gate with no ``scan_en`` net with room within 150 um
-     - engine 87 rerouted for ECOs 2 to 4 (60 for ECO 2 alone in release 1.2); top 65 rerouted for ECOs 1 and 2
+     - every clock gate's ``SCE`` from ``test_mode`` to ``scan_en``: 18 in the engine, by two ``test_mode`` buffers moved whole and four single pins; 11 in the top, by eleven single pins (release 1.3's base held a twelfth, a clone of ``u_combiner.u_gate``, moved with its ``test_mode`` buffer)
+     - none in release 1.4 (release 1.3's top took one spare ``sg13g2_buf_4``, for a gate with no ``scan_en`` net with room within 150 um)
+     - engine 91 rerouted for ECOs 2 to 4 (87 in release 1.3, 60 for ECO 2 alone in release 1.2); top 57 rerouted for ECOs 1 and 2 (65 in release 1.3)
      - ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4`` at each level, nine masks
    * - 3
      - At ``FF_WORDS`` = 1 both taps read the next symbol's word and the start cursor lay outside them, so the filter never saw the symbol that it decided.
@@ -369,4 +369,4 @@ The engine is changed once and placed twice, so both instances carry its ECO.
 
 After ECO 1 a scan unload shows the complement of the register's value at bit 7 of ``train_head``, ``train_tail``, ``rec_train_head`` and ``rec_train_tail``, and the value itself at bit 5, the reverse of release 1.1. Pattern sets written for release 1.1 must be regenerated.
 After ECO 2 the gates follow their enables in capture, so capture cycles clock only the groups whose enables the loaded state asserts.
-ECOs 3 and 4 change no register and no chain, but the capture values through their gates change, so pattern sets must be generated from the release 1.3 netlists.
+ECOs 3 and 4 change no register and no chain, but the capture values through their gates change, so pattern sets must be generated from the release 1.4 netlists, whose base differs from release 1.3's in its diodes and routing.

@@ -497,7 +497,8 @@ Skew is measured as the late arrival of the latest sink against the early arriva
 An engine counts with its own tree from its view, derated 5% late at its latest sink and 5% early at its earliest.
 The engines' clock pins are fed from the trunk ahead of the tap, so a pair of an engine sink and a top register shares only the pad and the first trunk buffer, and the OCV on the rest of the trunk and on the engine's own tree is not given back.
 The budget's split into 0.2 ns of OCV below a common tap and 0.4 ns of spread therefore does not hold for the engines' sinks.
-At slow the core skew with OCV reads 0.718 ns in top-eco-5 (0.713 ns on its base, top-route-16), over the limit of 0.6 ns, between the latest sink of ``u_eng_rev`` (2.862 ns late) and ``u_soft_buffer.fwd_we_q`` (2.037 ns early), with 0.108 ns given back at ``clk_trunk_buffer_0``, and the late arrivals alone spread over 0.554 ns (0.549 ns on the base).
+At slow the core skew with OCV reads 0.661 ns in top-eco-6 and on its base top-route-17 (release 1.4), over the limit of 0.6 ns, between ``u_soft_buffer.u_sram_rev`` ``A_CLK`` (2.936 ns late) and ``u_packet_writer.pb_write_data[58]`` (2.065 ns early), with 0.211 ns given back at ``clkbuf_0_clk_tap_regs``, and the sinks spread over 0.597 ns without OCV.
+Release 1.3 read 0.718 ns (top-eco-5), between the latest sink of ``u_eng_rev`` (2.862 ns late) and ``u_soft_buffer.fwd_we_q`` (2.037 ns early), with 0.108 ns given back at ``clk_trunk_buffer_0``.
 The limit is not met.
 
 Sample clock

@@ -45,17 +45,17 @@ interlocka,timed_endpoints,7502
 interlocka,wire_length_um,1.12556e+06
 interlocka_eco,bench_cycles_per_symbol,270
 interlocka_eco,bench_latency_us,2741
-interlocka_eco,cell_area_um2,195494
+interlocka_eco,cell_area_um2,196498
 interlocka_eco,core_area_um2,7.36829e+06
 interlocka_eco,die_area_um2,1.1813e+07
 interlocka_eco,excepted_endpoints,646
 interlocka_eco,exceptions,13
-interlocka_eco,hold_slack_ns,0.078067
+interlocka_eco,hold_slack_ns,0.068844
 interlocka_eco,max_delays_ns,10
 interlocka_eco,multicycles,6
 interlocka_eco,period_ns,10
-interlocka_eco,power_mw,41.3701
-interlocka_eco,setup_slack_ns,0.803853
+interlocka_eco,power_mw,41.3161
+interlocka_eco,setup_slack_ns,1.17085
 interlocka_eco,synth_cells,6019
-interlocka_eco,timed_endpoints,7516
-interlocka_eco,wire_length_um,1.14722e+06
+interlocka_eco,timed_endpoints,7513
+interlocka_eco,wire_length_um,1.1321e+06
