@@ -9,7 +9,7 @@ The chip is built in IHP SG13G2 with OpenROAD-flow-scripts at 100 MHz, from the 
 ## Releases
 
 Release 1.4 mends two faults against the kit's rules in the base layers, which sign-off does not show, and carries release 1.3's metal-only ECOs (1 to 4) onto the new base unchanged. Release 1.3's top breaks the antenna rule at `u_soft_buffer.u_sram_rev` `A_ADDR[5]` (259 against 200 on Metal3, with the macro's own metal and gates counted and a driver or diode counted only from the metal that joins it to the gate), and the kit's recommended rule TM2.bR on the core ring, whose two 10 um TopMetal2 lines stand 4 um apart against 5 um. In release 1.4 a diode stands beside every SRAM input at both levels, placed after global routing and its repair, as the engines' pins at the top had theirs already; the route ECO and the engine's hold repair give a diode to every block pin that a repair left on a net with none; and the core ring's lines stand 5 um apart (`flow/common/block_diodes.tcl`, Chip top floorplan: Power grid, Routing and GDS). Two checks of the project's stand in for these rules on the finished GDS of each level, since sign-off's DRC and antenna checks do not judge them: `make antenna-check`, a copy of the kit's antenna deck that counts a diode or a driver only from the metal that joins it, in which a ratio over 200 and up to 220 stands and is listed, and `make tm2-space-check`, the rule TM2.bR with KLayout's shielding off, since the kit's own form of it flagged nothing on two such lines here. Both run in `make signoff`, and their tests, which see each check fail on drawn bad layouts, run in CI. The engine's base rebuilt from release 1.3's inputs (engine-route-14) read 200.8 by the antenna check at an input of `u_coef.u_ff_sram`, within the 220 that stands, and the SRAM diodes take that net off the list.
-Release 1.4 is not signed off either: both ECO'd levels pass sign-off, and the antenna and TopMetal2 space checks pass at both levels, but the top's clock report and the spare reports still fail, the listed misses below. The base was built at 2398b31 in the main checkout, with `build` a link to a folder that started empty this session, where every stage of both levels ran again at that commit, since the engine's configuration and views changed (engine-route-15, top-route-17), and the ECO stages on it (engine-eco-5, top-eco-6); the later commits change the antenna check's verdict on ratios from 200 to 220, records and documents, and no input of a layout. The base passed sign-off at both levels (29 and 30 checks). The ECO'd engine passed sign-off with 30 checks and the release bars with 31, and the ECO'd top with 31 and @@REL, each level with equivalence to the patched RTL and the frozen check (no cell added, removed, resized or moved; 91 and 57 nets rerouted). On the ECO'd layouts idle power, flat timing, scan shift, the four-state check on RTL and on the routed netlists, the floorplan and utilization checks, scan capture (47 of 47 gate enables caught; this base has no clone of `u_combiner.u_gate`, whose lockup latches were release 1.3's one miss), the GDS comparisons with the base (the nine metal and via masks changed at each level, no other), board timing, the pin list and the hand-off passed. These steps ran by hand from 2398b31 on, in the order and with the commands of `scripts/signoff.sh`, several side by side, rather than as one `make signoff`, and the later commits change no file that a step reads but the antenna check, whose verdicts above come from e1eec51 or later (5c013b5 changed only its wording); the top's first recording run and release bars, started side by side beside a third sign-off run, were stopped by the machine's memory limit and ran again, one after the other. On the base the spare reports, the clock reports, flat timing, scan shift, the four-state check on the routed netlists and the two rule checks ran; its idle power, scan capture and hand-off did not. The run record gives them.
+Release 1.4 is not signed off either: both ECO'd levels pass sign-off, and the antenna and TopMetal2 space checks pass at both levels, but the top's clock report and the spare reports still fail, the listed misses below. The base was built at 2398b31 in the main checkout, with `build` a link to a folder that started empty this session, where every stage of both levels ran again at that commit, since the engine's configuration and views changed (engine-route-15, top-route-17), and the ECO stages on it (engine-eco-5, top-eco-6); the later commits change the antenna check's verdict on ratios from 200 to 220, records and documents, and no input of a layout. The base passed sign-off at both levels (29 and 30 checks). The ECO'd engine passed sign-off with 30 checks and the release bars with 31, and the ECO'd top with 31 and 32, each level with equivalence to the patched RTL and the frozen check (no cell added, removed, resized or moved; 91 and 57 nets rerouted). On the ECO'd layouts idle power, flat timing, scan shift, the four-state check on RTL and on the routed netlists, the floorplan and utilization checks, scan capture (47 of 47 gate enables caught; this base has no clone of `u_combiner.u_gate`, whose lockup latches were release 1.3's one miss), the GDS comparisons with the base (the nine metal and via masks changed at each level, no other), board timing, the pin list and the hand-off passed. These steps ran by hand from 2398b31 on, in the order and with the commands of `scripts/signoff.sh`, several side by side, rather than as one `make signoff`, and the later commits change no file that a step reads but the antenna check, whose verdicts above come from e1eec51 or later (5c013b5 changed only its wording); the top's first recording run and release bars, started side by side beside a third sign-off run, were stopped by the machine's memory limit and ran again, one after the other. On the base the spare reports, the clock reports, flat timing, scan shift, the four-state check on the routed netlists and the two rule checks ran; its idle power, scan capture and hand-off did not. The run record gives them.
 
 Release 1.3 mends the start of the equalizer in the engine, as two more metal-only changes on the release 1.2 base. At `FF_WORDS` = 1 the window's word offset is 0, so both taps hold the symbol's own word and the start cursor lies between them (ECO 3). The reverse engine starts its cursor on tap 2a, so that both engines start on packet sample 2p of each symbol, where the interface expects the main path (ECO 4). The RTL, model and case changes stand as the patches `eco/30-rtl-start.patch` and `eco/40-model-start.patch` after release 1.2's, and the ECO's method and spares are in the Interlocka-DFE specification (Metal-only ECOs). The new testbench case `start` holds a packet at `FF_WORDS` = 1 and two packets whose head training block is damaged, and release 1.2's RTL fails it. `model/check_start.py`, added by the patch, shows the merged bits deciding the sent data on those channels. The clock report now gives the core skew with OCV and counts the hold buffers against the cell area without the spares.
 Release 1.3 is not signed off. Its top breaks the antenna rule and TM2.bR, as above. Both ECO'd levels pass sign-off and its release bars, but three of the project's own checks fail on the release, each a listed miss below: the top's clock report, on the core skew with OCV (0.718 ns against 0.6 ns) and on the hold-buffer share (10.39% of the logic area against 10%), and the spare reports on both ECO'd layouts and on the top's base. A new machine started with an empty build folder, so the base was built again from inputs equal in content to 437decd's (engine-route-13, top-route-16), and every figure of it that was read equals release 1.2's base. The ECO stages ran at e836dc9 (engine-eco-4, top-eco-5). The ECO'd engine passed sign-off with 30 checks and the release bars with 31, and the ECO'd top with 31 and 32, each level with equivalence to the patched RTL and the frozen check (no cell added, removed, resized or moved; 87 and 65 nets rerouted). On the ECO'd layouts idle power, flat timing, scan shift, the four-state check on RTL and on the routed netlists, the floorplan and utilization checks, scan capture (47 of 48 gate enables caught, the one missed clocking only a scan lockup latch), the GDS comparisons with the base (the nine metal and via masks changed at each level, no other), board timing, the pin list and the hand-off passed. These steps ran one by one in the order and with the commands of `scripts/signoff.sh`, over two sessions at 79a5d8f and 77cca4f, whose later commits change no file that they read, rather than as one `make signoff`. The run record gives them, and `make signoff` at this commit runs them all.
@@ -38,7 +38,7 @@ Release 1.4's figures come from the sign-off of engine-eco-5 and top-eco-6 and f
 | die area, engine | at most 1,229,000 um2 | 1,228,590 um2 | 1,228,590 um2 | 1,228,590 um2 | 1,228,590 um2 | 1,228,590 um2 | 1,228,590 um2 | sign-off goal |
 | die area, top | at most 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | 11,813,000 um2 | sign-off goal |
 | utilization at the first floorplan | 53% | engine 52.99%, top 53.25% | engine 52.99%, top 53.25% | engine 52.99%, top 53.25% | engine 52.99%, top 53.25% | engine 52.99%, top 53.25% | 53.15%, 53.25% | `scripts/utilization.tcl` |
-| sign-off, every check | SIGNOFF PASS | engine PASS (30 checks, and 31 with `--release`); top PASS (31 checks, and @@REL with `--release`); base PASS (29, 30 checks) | engine PASS (30 checks, and 31 with `--release`); top PASS (31 checks, and 32 with `--release`) | engine PASS (30 checks, and 31 with `--release`); top PASS (31 checks, and 32 with `--release`) | engine PASS (29 checks), top PASS (30 checks) | engine PASS (29 checks, and 30 with `--release`); top PASS (30 checks, and 31 with `--release`) | PASS (29, 30 checks) | `signoff run`, with `--release` |
+| sign-off, every check | SIGNOFF PASS | engine PASS (30 checks, and 31 with `--release`); top PASS (31 checks, and 32 with `--release`); base PASS (29, 30 checks) | engine PASS (30 checks, and 31 with `--release`); top PASS (31 checks, and 32 with `--release`) | engine PASS (30 checks, and 31 with `--release`); top PASS (31 checks, and 32 with `--release`) | engine PASS (29 checks), top PASS (30 checks) | engine PASS (29 checks, and 30 with `--release`); top PASS (30 checks, and 31 with `--release`) | PASS (29, 30 checks) | `signoff run`, with `--release` |
 | engine setup and hold, every mode and corner | no violation | +0.638 ns, +0.115 ns | +0.732 ns, +0.110 ns | +0.732 ns, +0.109 ns | +0.732 ns, +0.109 ns | +0.394 ns, +0.114 ns | +0.806 ns, +0.125 ns | sign-off slack |
 | top setup and hold, every mode and corner | no violation | +1.171 ns, +0.069 ns | +0.804 ns, +0.078 ns | +0.804 ns, +0.078 ns | +0.804 ns, +0.081 ns | +1.026 ns, +0.069 ns | +1.346 ns, +0.018 ns | sign-off slack |
 | worst clock gate enable, setup and hold | no violation | engine +4.540 / +1.221 ns slow, +7.596 / +0.478 ns fast; top +5.216 / +1.092 ns slow, +7.684 / +0.450 ns fast | engine +4.535 / +1.279 ns slow; top +4.987 / +1.041 ns slow, +7.653 / +0.400 ns fast | engine +4.559 / +1.279 ns slow, +7.606 / +0.499 ns fast; top +4.987 / +1.041 ns slow, +7.653 / +0.400 ns fast | engine +4.541 / +1.280 ns slow, +7.599 / +0.499 ns fast; top +5.017 / +1.005 ns slow, +7.666 / +0.385 ns fast | engine +4.508 / +1.159 ns slow, +7.568 / +0.463 ns fast; top +5.098 / +1.124 ns slow, +7.694 / +0.367 ns fast | no gate | `scripts/clock_report.tcl` at slow and fast; sign-off slack covers both modes |
@@ -110,7 +110,7 @@ Runs are recorded in [runs/](runs/README.rst).
 The tools needed are the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3.
 
 The test command is `make ci` (CI runs it through `.ci/run`).
-It checks that the committed cases match the reference model, runs the testbench, coverage and mutants at both levels through `signoff`, measures the decision loop, runs the clock gate check (every gate held open must change no output byte or cycle), runs the four-state check on the RTL, takes the engine through placement with its placed and floorplan checks, writes the engine's views from its global placement, synthesizes the top against them, and runs `signoff --early` on each level. It also applies the `eco/` patches to a copy, runs the testbench there at both levels (`make eco-bench`) and runs the patched model's case and property checks (`make eco-model-check`), and runs the antenna check and the TopMetal2 space check on layouts that their tests draw, each of which must fail on the bad ones (`make antenna-check-test`, `make tm2-space-check-test`). `.ci/run` in a clean clone with an empty HOME passed all 15 steps at commit 547524f, in 22 minutes 51 seconds of step time, with no other run on the machine.
+It checks that the committed cases match the reference model, runs the testbench, coverage and mutants at both levels through `signoff`, measures the decision loop, runs the clock gate check (every gate held open must change no output byte or cycle), runs the four-state check on the RTL, takes the engine through placement with its placed and floorplan checks, writes the engine's views from its global placement, synthesizes the top against them, and runs `signoff --early` on each level. It also applies the `eco/` patches to a copy, runs the testbench there at both levels (`make eco-bench`) and runs the patched model's case and property checks (`make eco-model-check`), and runs the antenna check and the TopMetal2 space check on layouts that their tests draw, each of which must fail on the bad ones (`make antenna-check-test`, `make tm2-space-check-test`). `.ci/run` in a clean clone with an empty HOME passed all 17 steps at commit d6cc91c, in 19 minutes 1 second of step time, beside a sign-off run on the machine (14 minutes 22 seconds at c62dbe0, beside another).
 
 `make signoff` runs outside CI. It rebuilds both levels' base to GDS, checks their spares, writes the hashes of the base's final databases and GDS, signs off that base in the background with its own checks (`make signoff-base` with `LAYOUTS=kept`, log in `build/signoff_base.log`), applies the release's metal-only ECOs at each level on it (ECOs 2 to 4 in the engine, 1 and 2 in the top) (`make engine-metal-eco-abstract`, `make top-metal-eco-gds`) with the patched RTL synthesized beside it, runs `signoff --record` on the ECO'd engine and then the ECO'd top and `signoff --release` on both in runs of their own in the background (`build/signoff/NAME.release`), waits for the base's sign-off, and runs the power of both levels over the idle window, the project's own checks on the layouts (flat timing at slow and fast in both modes with hold held to +0.020 ns, the clock report of each level at slow and fast with the worst clock gate enables, scan shift through every chain, the four-state check on RTL and on the routed netlists, the floorplan checks and the utilization of each level), the scan capture test, the spare reports, the GDS comparison with the base, the antenna check and the TopMetal2 space check on both levels' GDS (`make antenna-check`, `make tm2-space-check`), and then the board timing figures, the pin list and the hand-off views, all on the ECO'd layouts (`RELEASE_VARIANT=eco`). `make signoff-base` does the same for the base alone, and `LAYOUTS=kept` in either signs off the layouts in `build/` as they stand (with `LAYOUTS=kept`, `make signoff` leaves the base's sign-off to its own run).
 
@@ -142,7 +142,7 @@ Release 1.4 leaves these open; the first three have rows in `signoff/pending`:
 
 Release 1.3 also breaks, beside the items above at its own figures, two rules of the kit that sign-off does not show, both mended in release 1.4 and neither in `signoff/pending`:
 
-- `interlocka:antenna`: on `net5811`, `u_soft_buffer.u_sram_rev.u_macro/A_ADDR[5]` reads 259 on Metal3 against 200, measured on the GDS of top-route-16 and top-eco-5 with the macro's metal and gates and with a driver or diode counted only from the metal that joins it. The SRAM's inputs had no diodes, and check_antennas, which does not see the macro's metal, passed the net.
+- antenna, on `interlocka` and `interlocka_eco`: on `net5811`, `u_soft_buffer.u_sram_rev.u_macro/A_ADDR[5]` reads 259 on Metal3 against 200, measured on the GDS of release 1.3's base and ECO'd top with the macro's metal and gates and with a driver or diode counted only from the metal that joins it. The SRAM's inputs had no diodes, and check_antennas, which does not see the macro's metal, passed the net.
 - `interlocka:drc:rule/TM2.bR`: 2 of 'Min. space beside a line wider than 5.0 um, over a run of more than 50.0 um, is 5.0 um' at (1717.44, 344.88) and (1717.44, 3094.92) in `interlocka`, the gaps between the core ring's two TopMetal2 lines, 4 um apart. Releases 1.0 to 1.2 have the same ring.
 
 Release 1.2 leaves these open:
