@@ -301,7 +301,6 @@ The static IR drop is split as 1% for the engine and 2% for the top, because the
 The engine routes its signals on Metal2 to Metal5, and its abstract blocks Metal1 to TopMetal1 over the whole outline, so no top signal crosses an engine.
 The engine's layout carries its own metal fill on Metal1 to Metal5, placed at the end of its hold repair with the platform's fill rules less TopMetal2.
 TopMetal2 over the engine belongs to the chip, for its supply straps and its fill.
-The chip's density windows over the engines still fall below the kit's 25% local metal minimum, which is an open sign-off item.
 
 Spare cells and metal-only ECOs
 -------------------------------
